@@ -1,0 +1,121 @@
+=========================
+Razgrad-UOC design review
+=========================
+
+The architecture plan was reviewed against the requirements before any
+design work, by reviewers who had no part in it. Each finding below comes
+with the case that failed, its severity and the fix now in the Razgrad-UOC
+specification, and names the testbench run or flow run that covers it.
+Nothing has run yet, so every entry in the last column is planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The second pick had no room check. With rename stalled and threads at
+       occupancy 11 and 12, the second thread took the leftover line and went
+       to 16, then 20, losing four micro-ops a cycle at Q. A full thread at
+       the top of the ranking also used up a pick, and two full threads
+       held the workload to 3.4 micro-ops per cycle.
+     - serious
+     - Only eligible threads are ranked, which asks for room for a whole
+       line. Both picks are capped at min(``QUEUE_DEPTH`` - occupancy, 8)
+       micro-ops in whole lines, so occupancy never exceeds ``QUEUE_DEPTH``.
+     - ``+test=stall_full`` with the occupancy and overflow assertions,
+       ``+test=workload``, the reference model's four-thread run (planned)
+   * - 2
+     - A flush was seen only at Q. A line granted in cycle 1 and a flush in
+       cycle 2 let a later short-line return wrap occupancy to 29 and hang
+       the thread. A wrong-path miss after the flush halted the new path,
+       and micro-ops in the rename output register were delivered after the
+       flush.
+     - serious
+     - A flush kills the thread's lookups in S to X and withdraws its
+       micro-ops from the rename output register. Killed lookups return no
+       slots later, report no miss, squash nothing and leave replacement
+       alone. The flush wins over a halt in the same cycle, and a 3-bit
+       epoch guards Q as well.
+     - ``+test=flush_offsets``, the Murphi pipeline model (planned)
+   * - 3
+     - Recovering from a miss needed a flush, which empties the queue. With
+       line A hit and A + 1 missing in one grant and two of A's micro-ops
+       already at rename, the other two were lost, or a restart at A
+       repeated the first two.
+     - serious
+     - ``lkp_resume`` clears the halt and keeps the queue, which holds only
+       micro-ops older than the miss. ``lkp_flush`` stays the redirect.
+     - ``+test=miss_resume``, the Murphi protocol model (planned)
+   * - 4
+     - Two builds to one bank in consecutive cycles met on the single-port
+       tag macro. The second read the row on the edge at which the first
+       wrote it, giving a duplicate way or a lost write.
+     - serious
+     - A build holds its bank against lookups and builds in its pick cycle
+       and the next. Builds wait in a two-entry buffer with a registered
+       ``bld_ready``.
+     - ``+test=builds`` with the assertion of one way per tag and owner
+       (planned)
+   * - 5
+     - The core copy of the configuration was written only through the
+       crossing. After power-on the core ran for some cycles on unknown
+       values, and after a core reset alone it kept values that AHB no longer
+       showed.
+     - serious
+     - The core copy resets to the defaults, and the fabric side sends
+       CONTROL again when the core leaves reset.
+     - ``+test=reset_core``, ``+test=reset_fabric``, the four-state
+       simulation with no unknown control output after reset (planned)
+   * - 6
+     - With full scan the reset synchronizers sat in the chains, and shifting
+       a 0 into the second stage reset the domain and cleared the chains.
+     - serious
+     - Scanned flops reset synchronously. The synchronizer flops stay out of
+       the chains, and the reset wrapper holds the internal reset inactive
+       while ``scan_en`` is 1.
+     - scan shift simulation through every chain with both values in every
+       position (planned)
+   * - 7
+     - Tag misses were found at C and parity misses at X. A parity error on
+       A and a tag miss on A + 1 in one grant reported A + 1 first and
+       skipped A. One miss port could also meet three misses in a cycle.
+     - serious
+     - Every miss is decided at X, oldest first within a thread, and each
+       thread has its own miss output.
+     - ``+test=parity`` (planned)
+   * - 8
+     - The 7-cycle bound failed when three threads presented at once, or when
+       a redirected thread with an L1 miss sat behind two level-1 threads.
+     - serious
+     - The bound counts from a request's pick, and the interface
+       specification lists every cause of waiting. A redirect bit ranks a
+       redirected thread first, so its first request meets 7 cycles except in
+       the few cases that the interface specification lists, such as more
+       than two threads redirected at once, a bank conflict or a build.
+     - ``+test=latency`` with the 7-cycle assertion and the demoted
+       redirected thread (planned)
+   * - 9
+     - The cap min(``QUEUE_DEPTH`` - 1 - occupancy, 8) left one entry of
+       every queue unused and held depth 12 to 4.57 micro-ops per cycle.
+     - minor
+     - The cap is min(``QUEUE_DEPTH`` - occupancy, 8).
+     - the reference model's throughput at ``QUEUE_DEPTH`` 12, 16, 20 and 24
+       (planned)
+   * - 10
+     - Returning a short line's slots at C put the SRAM's derated
+       clock-to-output in the one-cycle occupancy loop, about 1,130 to 1,180
+       ps against the 1,176 ps period.
+     - minor
+     - The returned count is registered at the end of C and subtracted in D.
+     - placed timing at SS on the occupancy registers (planned)
+   * - 11
+     - The read buses were routed on M4 over the east pair, inside the
+       macros' M1 to M4 obstruction.
+     - minor
+     - The buses cross the macros on M6 and use M4 only in the channels.
+     - congestion map and layer use after global route (planned)

@@ -1,0 +1,670 @@
+===========================
+Razgrad-UOC specification
+===========================
+
+Razgrad-UOC is the micro-op cache of a four-thread server core together with
+the per-thread micro-op queues that feed rename. Each cycle it picks up to
+two threads, looks their next lines up in four banks, and writes the hits
+into per-thread queues, from which one thread drains up to six micro-ops a
+cycle to rename. The decoders fill the cache through a build port, the
+load-store unit can clear one thread's lines, and AHB-Lite reaches
+configuration and event counters. The core's L2 instruction fill bus passes
+through the block in two flop stages.
+
+The block runs at 850 MHz in ASAP7 and ships 64 times per die, once in each
+core. It is laid out flat as one level, ``razgrad_uoc``, with about 50,000
+standard cells and eight SRAM macros. A hardened bank would add abstracts,
+flat timing and a second ECO for no gain at this size.
+
+What is seen at the ports, with every cycle count and ordering rule that
+verification needs, is in the Razgrad-UOC interface specification. This
+document explains how the block produces it.
+
+Organization
+============
+
+A line address is the fetch address without its low five bits, 43 bits.
+Bits 1:0 choose the bank, bits 7:2 the set and bits 42:8 are the tag, so two
+consecutive lines always sit in different banks. For example line address
+``0x0000000123`` is bank 3, set 8, tag 1.
+
+===============================  ==================================================
+Item                             Size
+===============================  ==================================================
+threads, banks, ways, sets       4, 4, 4, 64
+tag array, per bank              ``fakeram7_64x256``, row = set, four 64-bit entries
+data array, per bank             ``fakeram7_256x256``, row = {set, way}, one line
+line                             four 64-bit micro-ops, 4,096 micro-ops in all
+valid, owner, replacement        flops, 1,024 valid bits, 2,048 owner bits,
+                                 64 x 3 pseudo-LRU bits per bank
+request buffer, per thread       4 line addresses
+build buffer                     2 builds
+micro-op queue, per thread       ``QUEUE_DEPTH`` = 16 entries in flops, legal 12 to 24
+===============================  ==================================================
+
+Way *w*'s tag entry sits at ``[64*w +: 64]`` of the tag row.
+
+=======  =====================================================
+Bits     Field
+=======  =====================================================
+34:0     tag
+37:35    micro-op count, 1 to 4
+41:38    even parity of micro-op 0 to 3, one bit each
+42       even parity over bits 37:0
+63:43    zero
+=======  =====================================================
+
+Micro-op *i* of a line sits at ``[64*i +: 64]`` of the data row. An even
+parity bit is the XOR of the bits it covers. The macros have no write mask,
+so every tag write is a read-modify-write of the whole row.
+
+Valid and owner bits live in flops so that a thread invalidate takes one
+cycle. A line hits only for the thread that owns it, so two threads running
+the same code hold separate copies. This keeps a thread invalidate exact.
+
+Each set has a tree pseudo-LRU of three bits. Bit 0 points at the half that
+is the next victim (0 for ways 0 and 1, 1 for ways 2 and 3), bit 1 at the way
+within ways 0 and 1, and bit 2 within ways 2 and 3. A use of way *w* points
+bit 0 at the other half and the bit of *w*'s half at the other way of that
+half. The bits reset to zero, so the first victim of a full set is way 0.
+From reset, a use of way 0 makes way 2 the victim, and a further use of way 2
+makes way 1 the victim.
+
+Pipeline
+========
+
+A request presented in cycle 0 and picked at its first chance runs as
+follows.
+
+=====  =====  ===================================================  ==============================
+Stage  Cycle  Work                                                 Registered in
+=====  =====  ===================================================  ==============================
+R      0      request presented at ``lkp_*``                       thread request buffer
+S      1      selection, line count, bank grant, occupancy         grant register, one per bank
+T      2      tag macro read, the grant register driving the       tag macro
+              address
+C      3      tag, owner and valid compare, way select, data       data macro, short-line count
+              address
+D      4      data macro read, short-line slots returned           bank read register
+X      5      crossbar to ports 0 and 1, parity check, miss        port and miss registers
+              decision
+Q      6      compacting write of up to eight micro-ops            queue flops
+=====  =====  ===================================================  ==============================
+
+Both macros sample the address at a rising edge and give the data after it,
+so the tag row read at the end of T is compared in C, and the data row read
+at the end of C is registered at the end of D.
+
+Every cycle count of the design follows from this table.
+
+* The micro-ops are in the queue at the end of cycle 6, 7 cycles after the
+  request was presented. The drain reads them in cycle 7 and rename sees
+  them in cycle 8.
+* A miss is decided in X (cycle 5) and registered, so ``lkp_miss_valid``
+  is high in cycle 6. The halt is set at the end of cycle 5, and in cycle 6
+  the thread's lookups in T to X are killed and its request buffer emptied.
+* A short line's unused slots are registered at the end of C and subtracted
+  at the end of D. Taking them from the tag macro's output directly would put
+  the macro's clock-to-output in the one-cycle occupancy loop.
+* A build picked in S reads the tag row at the end of T and writes the tag
+  and data rows at the end of C. A lookup picked in the build's S cycle would
+  read the tag row on the same edge as the build, and one picked in the next
+  cycle on the edge of the build's write, so the bank takes no lookup in
+  those two cycles. A lookup picked before the build's S cycle reads the old
+  tag and data rows, because its data read comes before the build's write.
+  One picked two or more cycles after sees the new line.
+* A thread invalidate presented in cycle *n* is registered and clears valid
+  bits at the end of cycle *n* + 1. A lookup compares in C two cycles after
+  its pick, so lookups picked in cycle *n* - 1 or earlier use the old valid
+  bits.
+* A parity miss decided in X clears the line's valid bit at the end of the
+  next cycle, from a register.
+* The pseudo-LRU bits change at X for a delivered hit and at C for a build.
+
+Selection
+=========
+
+Selection in S works on registered state only: the first two entries of each
+request buffer, each thread's queued count and in-flight slots, the halt,
+redirect and miss-level registers, the build bank-busy bits and the rotating
+tie-break pointer. It must finish in one cycle, because occupancy feeds back
+every cycle, and the registered grant then fans out to eight macro address
+ports. We keep one copy of the grant register per bank for that fan-out.
+
+The rule itself (eligibility, ranking, picks and port order) is given in the
+interface specification, section Picks. The reasoning behind it is as
+follows.
+
+* Only eligible threads are ranked, so a full or halted thread never uses up
+  a pick. Eligibility asks for room for a whole line, since every granted line
+  reserves four slots.
+* The miss level follows the multiple-fetch-priority policy (An Instruction
+  Fetch Policy Based on Multiple Fetch Priorities for SMT Processors, section
+  3). A thread is level 1 with no outstanding miss, level 2 with an
+  outstanding L1 data miss and level 3 with an L2 miss, and threads of one
+  level are then ordered by their queue count. Where the paper keeps miss
+  counters per thread, the load-store unit gives us the two levels directly.
+* The line count of a pick is capped by the instantaneous-IPC policy (An
+  Instantaneous IPC Based Instruction Fetch Policy for SMT Processors,
+  section 4.2), whose hardware form caps a thread's fetch at min(free
+  queue entries, fetch width). With our width of eight micro-ops and lines
+  of four, this is min(``QUEUE_DEPTH`` - occupancy, 8) / 4 lines, rounded
+  down, which is 1 or 2 for an eligible thread. The cap uses every queue
+  entry.
+* The redirect bit ranks a thread that was just flushed or resumed above all
+  others, so its first request meets the 7-cycle bound that the front end's
+  redirect timing assumes.
+* A build wins its bank and holds it for its S cycle and the next. A first
+  pick whose head bank is held by a build waits, and the second pick is still
+  tried, so a build costs at most one of the two lines.
+
+The tie-break pointer advances by one every cycle, whatever was picked, to
+keep its logic off the critical path.
+
+A flush in cycle *n* (``lkp_flush[t]`` arrives 470 ps into the cycle) kills
+thread *t*'s grant of that cycle at the grant register's load enable rather
+than inside the ranking. The other pick is not redone, so the bank stays idle
+for a cycle.
+
+Occupancy
+=========
+
+Each thread keeps two registered counts, ``queued`` (micro-ops in its queue)
+and ``inflight`` (slots reserved by its live lines). Occupancy is their sum
+and never exceeds ``QUEUE_DEPTH``, which an assertion checks.
+
+============================  ===========  =========================================
+Event                         When         Change
+============================  ===========  =========================================
+line granted                  end of S     ``inflight`` + 4
+short line (count *c* < 4)    end of D     ``inflight`` - (4 - *c*)
+queue write of *c* micro-ops  end of Q     ``inflight`` - *c*, ``queued`` + *c*
+drain of *d* micro-ops        load of the  ``queued`` - *d*
+                              rename
+                              register
+squash after a miss           end of the   ``inflight`` = 0
+                              cycle after
+                              X
+flush of the thread           end of the   ``inflight`` = 0, ``queued`` = 0
+                              flush cycle
+============================  ===========  =========================================
+
+Clearing ``inflight`` to zero returns the reservations of every killed
+lookup at once, and a killed lookup sends no later return. For example, a
+thread with a 3-micro-op line granted in cycle 1 holds 4 slots in cycles 2 to
+4, 3 slots in cycles 5 and 6, and 3 queued micro-ops from cycle 7. A clear
+takes priority over every other change in the same cycle, so a short-line
+return or grant that meets a flush or squash is dropped. The squash clears
+``inflight`` in the cycle after X because the halt, set at the end of X,
+stops further grants, and the only live lines of the thread left then are
+older ones being written at Q.
+
+Misses, squash, halt and resume
+===============================
+
+Every miss is decided at X, with the tag result carried from C, so tag misses
+and parity misses of one thread come out in age order. A lookup misses when no
+valid way holds its tag for its thread, when the matching way fails its tag
+parity, or when a micro-op below the line's count fails its parity. The two
+parity checks are off when CONTROL[5] is 0.
+
+For each thread the miss unit looks at port 0, then port 1. The oldest
+missing line wins. Port 1 of the same thread is dropped, and the miss is
+registered at the end of X into ``lkp_miss_valid``, ``lkp_miss_addr`` and the
+thread's squash bit. The halt is set from the combinational decision at the
+end of X, so the pick in the next cycle already passes the thread over. In
+that next cycle the squash kills the thread's lookups in T to X as each stage
+register loads and empties its request buffer. Up to two threads miss in one
+cycle, each on its own outputs.
+
+A micro-op parity error clears the way's valid bit in the cycle after X.
+With two ports there can be two such clears in one cycle, always in
+different banks. A tag parity failure leaves the valid bit alone. The tag and
+owner still match, so the rebuild of that line lands in the same way and
+rewrites the entry.
+
+``lkp_resume[t]`` clears the halt at the end of the cycle it arrives and sets
+the redirect bit. The queue holds only micro-ops older than the miss, so it
+is kept. A killed or squashed lookup reports no miss, squashes nothing and
+updates no replacement state.
+
+Flush and epoch
+===============
+
+``lkp_flush[t]`` is the redirect. At the end of the flush cycle it empties
+the thread's request buffer (keeping a request accepted in the same cycle)
+and queue, kills its grant in S and its lookups in T to X, drops its Q write,
+withdraws its slots from the rename output register unless rename takes them
+in that cycle, clears occupancy and the halt, sets the redirect bit and
+increments the thread's 3-bit epoch.
+
+Each lookup carries the epoch of its grant. Q writes a port only when the
+epochs match and the thread is not being flushed in that cycle, which is
+the condition
+
+``port_write[p] = port_valid[p] & (port_epoch[p] == epoch[port_thread[p]]) & !lkp_flush[port_thread[p]]``
+
+computed once in the top level for the queues and the thread state. The kill
+already drops every such lookup, so the epoch is a second guard, and an
+assertion checks that it never catches one.
+
+A flush wins over a halt and over a miss decided in the same cycle. The kill
+reaches the miss unit at X, so the killed line reports nothing.
+
+Builds
+======
+
+A build is a read-modify-write of one bank. It is picked in S, reads the tag
+row in T, and in C chooses its way and writes both rows. The way is, in
+order of preference:
+
+1. the valid way whose entry matches its tag and owner, so a line never
+   sits in two ways
+2. else the lowest invalid way
+3. else the pseudo-LRU victim
+
+It writes the chosen entry with the tag, count and parity bits that it
+computes, rewrites the other three entries of the row as read, writes the
+data row, sets the way's valid and owner bits and updates the pseudo-LRU
+bits. When a build's pseudo-LRU update and a hit's fall on one set in the same
+cycle, the build's is applied. When a build sets a valid bit on the edge that
+a parity clear or an invalidate of another thread would clear it, the build
+wins, since the way then holds a new line.
+
+The build buffer holds two builds, and ``bld_ready`` is registered from its
+count. Builds win their bank over lookups, and a bank takes no lookup and no
+other build in a build's S cycle and the next, so two builds of one bank are
+at least two cycles apart. Builds of different banks can go in consecutive
+cycles. An assertion checks that at most one valid way of a set matches a tag
+and owner.
+
+Thread invalidate
+=================
+
+``lsu_inv_valid`` and ``lsu_inv_thread`` presented in cycle *n* are
+registered, and at the end of cycle *n* + 1 every valid bit whose owner is
+that thread is cleared. Every build of the thread that is in the build
+buffer, being picked or in the bank pipeline during cycle *n* + 1 is
+cancelled. A cancelled
+build in C holds the macros' write enables low, so it writes nothing and
+sets no valid bit. A build accepted in cycle *n* + 1 is kept.
+
+Queues and drain
+================
+
+Each thread's queue holds ``QUEUE_DEPTH`` micro-ops in flops. Q writes up to
+eight micro-ops, port 0's count then port 1's, and the two ports may go to
+one thread or to two. The organization of the queue is free, as long as it
+gives the drain the six oldest entries in order, keeps a registered count,
+and asserts that it never overflows.
+
+The drain loads the rename output register (``ren_valid``, ``ren_thread``,
+``ren_uops``) when it is empty or taken in that cycle. It takes
+min(6, ``queued``) micro-ops from one thread, round robin among threads with
+at least six queued micro-ops, or else the thread with the most, with ties by
+the same round robin. The pointer moves to the thread after the one served.
+Preferring full loads keeps rename fed at six a cycle when two threads are
+busy. The reference model measures the policy.
+
+``ren_ready`` arrives 640 ps into the cycle and is the latest input that
+reaches a large fan-out: the load enable of 392 output flops and the drain
+count of the queue. We use it only as a late select, after the drain choice
+has been made from registered counts. For the same reason a flush does not
+change the drain's choice. If the chosen thread is flushed, the load is
+suppressed and the register stays empty for one cycle.
+
+Fill bus
+========
+
+The 625-bit fill bus (``fill_in_valid``, 512 data, 48 address and 64 ECC
+bits) is neither checked nor altered. Stage 1 loads it at the end of cycle
+0 and stage 2 at the end of cycle 1, and ``fill_out_*`` is the stage 2
+register. The data flops of each stage are clock-gated by that stage's input
+valid bit, and the two valid flops are reset by the core reset.
+
+Configuration, counters and the crossing
+========================================
+
+CONTROL lives on the fabric side and is sent to a core copy, and counter
+reads come back as a snapshot. Both use one request and acknowledge channel
+between the ``hclk`` and ``clk`` domains.
+
+The fabric side holds a request toggle and a payload register: a kind
+(configuration or counter read), a counter index of three bits and the seven
+CONTROL bits. It starts a transfer by loading the payload and inverting the
+toggle on the same edge. The core side passes the toggle through a two-flop
+synchronizer, and when the synchronized toggle differs from its acknowledge
+toggle it either loads its copy of CONTROL from the payload or loads the
+snapshot register from the indexed counter, and sets the acknowledge toggle
+equal to the synchronized request. The acknowledge crosses back through a
+second synchronizer. A transfer is in flight while the request toggle
+differs from the synchronized acknowledge, and the snapshot is captured on
+the fabric side once they are equal.
+
+Because the acknowledge copies the request instead of inverting itself, the
+channel recovers from either reset alone. After a core reset the core side
+sees any outstanding request as new and answers it. A fabric reset returns
+the request toggle to zero and the payload to a configuration transfer of the
+defaults. If the core's acknowledge is one at that time, the core side sees a
+new request, applies the defaults and answers, and the fabric side waits for
+that answer before it starts its own transfer. Neither side can take a stale
+acknowledge for a new transfer.
+
+The fabric side starts a transfer whenever none is in flight. A pending
+CONTROL update goes first, so a counter read always follows a CONTROL write
+that preceded it. An update is pending after a CONTROL write, after a fabric
+reset and when the synchronized core-in-reset flag falls. It is cleared when
+its transfer starts, and that transfer carries the fabric copy as it is
+then, so the core ends on the latest value.
+
+The core-in-reset flag is the inverted output of the core reset synchronizer,
+synchronized into ``hclk``. While it is high, a CONTROL write or a counter
+read gets ERROR and a counter read that is waiting ends in ERROR.
+
+The payload and the snapshot are held stable while the toggles cross. Every
+crossing path, the core-in-reset flag included, has a maximum delay of one
+core period. The payload is stable at least two core cycles before the core side
+uses it, and the snapshot at least one fabric cycle before it is captured.
+
+The eight event counters in the core count as the interface specification,
+section AHB-Lite slave, lists, while CONTROL[6] is 1. They clear with the
+core reset.
+
+Clocks
+======
+
+=======  ========  ============  ===========  ======================================
+Clock    Mode      Period        Setup, hold  Sinks
+                                 uncertainty
+=======  ========  ============  ===========  ======================================
+clk      func      1,176 ps      35, 8 ps     about 14,400 flops, 8 macros
+hclk     func      2,500 ps      75, 8 ps     about 120 flops in the west strip
+clk      shift     10 ns         35, 8 ps
+hclk     shift     10 ns         75, 8 ps
+=======  ========  ============  ===========  ======================================
+
+The core clock is a quarter of the 3.4 GHz memory clock, the fixed
+core-to-memory ratio. The two clocks are asynchronous, and the SDC names them
+after their ports. Timing closes at SS, 0.63 V, 100 C with 5% OCV, and hold
+also at FF.
+
+Every crossing and asynchronous input has a maximum delay of one core period,
+1,176 ps, instead of a false path, so the stable-data assumption above is
+checked by timing. The reset inputs are asynchronous to both clocks.
+
+Resets
+======
+
+``rst_n`` and ``hresetn`` are active low. Each passes through a reset
+synchronizer (``uoc_reset_sync``) in its own domain, two flops with an
+asynchronous clear that release on the clock. Every other flop takes its reset
+synchronously from the synchronized reset, because the kit's scan flops have
+no asynchronous reset. Data-path flops that need no reset have none. The
+synchronizer's output is ORed with ``scan_en``, so shifting never resets the
+logic.
+
+``lkp_ready`` and ``bld_ready`` are registered and also ANDed with the
+synchronized core reset, so they fall as soon as ``rst_n`` is asserted and
+no transfer is accepted while the logic behind them is in reset.
+
+A core reset alone clears the valid bits (and the pseudo-LRU bits), the
+request buffers, the build buffer, the queues, the thread state, the miss
+registers, the rename output register, the fill valid flops, the counters
+and the core copy of CONTROL, which returns to 0x7F. The fabric side keeps
+running, answers with ERROR what needs the core, and sends CONTROL again when
+the core leaves reset.
+
+A fabric reset alone returns CONTROL to 0x7F and marks it pending, and the
+defaults reach the core through the channel. The core keeps running on its
+old copy until they arrive.
+
+What each reset does at the ports, and when each port accepts its first
+transfer, is in the interface specification, section Resets.
+
+Modes and scan
+==============
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
+and ``scan_en`` is 1. Scan is full. The flow stitches 32 chains by location,
+each in one clock domain. Chain 0 holds the ``hclk`` flops (about 120) and
+chains 1 to 31 share the ``clk`` flops, about 465 each, so a load takes about
+4.7 us at 100 MHz.
+
+``scan_en`` forces every clock gate on through its test enable. The reset
+synchronizers' own flops clear asynchronously, have no scan equivalent and
+stay out of the chains. No chain ends on the first stage of a synchronizer.
+In the RTL ``scan_out`` is tied low and ``scan_in`` is unused until the flow
+stitches the chains.
+
+Partition
+=========
+
+The RTL has one module per file, all under ``rtl/`` with the prefix
+``uoc_``, and the top level ``razgrad_uoc`` connects them. Constants are in
+``uoc_pkg``.
+
+=======================  ======  =====================================================
+Module                   Count   Contents
+=======================  ======  =====================================================
+``uoc_request_buffer``   4       four-line request buffer and ``lkp_ready``
+``uoc_selector``         1       eligibility, ranking, picks, bank and build grants,
+                                 grant registers
+``uoc_thread_state``     1       in-flight slots, halt, redirect, epoch, miss level
+``uoc_build_buffer``     1       two-entry build buffer and ``bld_ready``
+``uoc_bank``             4       tag and data macros, valid, owner and pseudo-LRU
+                                 flops, compare, build read-modify-write, bank read
+                                 register
+``uoc_crossbar``         1       pair-level and port-level multiplexers
+``uoc_miss_unit``        1       parity checks, miss decision, port and miss registers
+``uoc_queue``            4       micro-op queue
+``uoc_drain``            1       drain choice and rename output register
+``uoc_fill_stage``       1       two fill bus stages with gated data
+``uoc_ahb_slave``        1       AHB-Lite, fabric CONTROL, request side of the channel
+``uoc_config_core``      1       acknowledge side, core CONTROL, snapshot register
+``uoc_counters``         1       event counters
+``uoc_tag_sram``,        4 each  wrappers of the tag and data macros
+``uoc_data_sram``
+``uoc_clock_gate``       2       wrapper of the kit's LVT clock gate
+``uoc_sync``             3       two-flop synchronizer
+``uoc_reset_sync``       2       reset synchronizer
+=======================  ======  =====================================================
+
+The macros ship no usable simulation model at this size, so ``rtl/sram/``
+holds our own behavioural models under the macro names. On a rising edge
+with ``ce_in`` high they write the row when ``we_in`` is high and otherwise
+read it into ``rd_out``, which holds in every other cycle. The design never
+uses ``rd_out`` after a write or an idle cycle.
+
+Floorplan
+=========
+
+The four data macros take 4 x 33.25 x 84.0 = 11,172 um2 and the four tag
+macros 4 x 33.25 x 46.8 = 6,224 um2, 17,396 um2 together. We estimate about
+14,500 flops, most of them in the queues (4,096), the valid, owner and
+pseudo-LRU bits (3,840), the bank read registers and the fill stages. As scan
+flops of 0.36 um2 they take about 5,300 um2, and with the logic, clock tree
+and repair the standard cells come to about 9,000 um2. This is an estimate
+until trial synthesis. At 53% utilization, macros included, the core needs
+(17,396 + 9,000) / 0.53 = 49,800 um2, and a 2:1 rectangle of that area is
+315.6 by 157.8 um. We use 316 by 158 um (52.9%). The outline is fixed at RTL
+freeze from the trial numbers.
+
+From west to east the core is cut into five columns.
+
+===================  =====  ==========================================================
+Column               Width  Contents
+===================  =====  ==========================================================
+west strip           20 um  request buffers, miss registers, AHB-Lite, configuration,
+                            counters, reset synchronizers
+bank pair 0 and 1    92 um  D0 mirrored (pins east), 25 um channel, D1 (pins west),
+                            T0 and T1 above their data macros
+centre channel       40 um  fill stage 1 in the south half and stage 2 in the north
+                            half, selector, thread state, grant registers
+bank pair 2 and 3    92 um  as pair 0 and 1
+east region          72 um  port multiplexers, port registers, four queues, drain,
+                            rename and load-store registers
+===================  =====  ==========================================================
+
+A pair is 33.25 + 25 + 33.25 = 91.5 um wide, and the columns add up to 316
+um. Both macros of a pair face their pins into the channel, where the bank
+logic sits: the bank read and C-stage registers, the valid, owner and
+pseudo-LRU flops, the compare and the pair-level multiplexer. That is about
+2,600 flops per pair, roughly 1,400 um2 with their logic, in a channel of
+25 x 130.8 = 3,270 um2, so the channel fills to about 45%.
+
+The data macros sit flush with the south core edge and the tags directly
+above them, with a placement blockage in the gap between them, so each macro
+column leaves no short rows. The macros take 84.0 + 46.8 = 130.8 um of the
+158 um height, and with a 2 um halo above the tags about 25 um of rows remain
+along the north edge. They hold the build buffer and the build input
+registers next to the ``bld_`` pins.
+
+The read buses leave each pair channel after the pair-level multiplexer, as
+two 256-bit buses per pair, and run east. Over the macros they use M6,
+because the macros block M1 to M4. At the M6 pitch of 64 nm a macro column
+130.8 um high offers about 2,040 tracks. Pair 0 and 1 sends 512 wires over
+D1 and T1 (25%), and over D3 and T3 both pairs' 1,024 wires cross (50%). In
+the channels they use M4. The selector sits in the centre channel so that
+the grant wires to the two pair channels have the same length.
+
+The fill bus runs straight up the centre channel on M5 and M7. The channel
+offers 833 M5 and 625 M7 tracks, so the 625 wires take about 43% of them. Its
+pins sit in a 40 um window of the south and north edges over the channel,
+on every second track of M5 and M7, which gives 416 + 312 = 728 sites for
+625 pins on each edge.
+
+=====  =====  ===================================================================
+Edge   Pins   Ports
+=====  =====  ===================================================================
+west   526    ``lkp_*``, AHB-Lite, clocks and resets, scan
+north  931    ``fill_out_*`` in the centre window, ``bld_*`` along the rest
+east   404    ``ren_*``, ``lsu_*``
+south  625    ``fill_in_*`` in the centre window
+=====  =====  ===================================================================
+
+Signals use M1 to M7, and M8 and M9 carry power only.
+
+Power grid and clock trees
+==========================
+
+M1 and M2 carry the cell rails. M5 carries vertical straps, which also cross
+the macros' supply pins, horizontal M4 stripes every 0.768 um across each
+macro. M8 and M9 carry the mesh, and the M9 straps are the block's supply
+pins. M6 and M7 carry no straps, which leaves them to the read buses and the
+fill bus. Static IR drop must stay within 3% per rail, counted with 3 mW for
+each data macro and 1.5 mW for each tag macro, each active every cycle, and
+with the standard cells' activity from the workload run.
+
+Registers, clock gates and clock buffers are LVT. SLVT is used only where
+repair needs it, and a project script holds it to 35% of the cells.
+
+Every fakeram input needs 50 ps of hold. Repairing that with hold buffers
+would take thousands of cells on the 2,120 macro inputs, so the macro clock
+pins get their own branch of the ``clk`` tree, arriving 30 to 50 ps ahead of
+the register sinks. The register-to-macro paths (grant register to tag
+address, compare to data address) pay for that, and the read paths from the
+macros gain it. The ``hclk`` tree stays in the west strip.
+
+ECO readiness
+=============
+
+After the block is frozen, a late kit update bans the minimum-drive
+inverters and buffers of all three Vt flavours and every SLVT sequential
+cell, and raises wire capacitance on M1 to M7 by 10%. It is taken by an ECO
+on the frozen database that keeps the outline, pins, macros and power grid.
+
+The frozen block keeps setup margin at SS for the 10% rise in wire
+capacitance and keeps local density below about 70%, so the ECO can be done
+by cell swaps and local repair. Since registers and clock gates are LVT, the
+SLVT sequential ban should touch only cells that repair chose. The ECO has
+its own sign-off configuration, ``razgrad_uoc_eco``, with the same limits,
+and reports every instance it changed.
+
+Verification
+============
+
+We verify in this order: the reference model, the Murphi models of the
+protocol and the pipeline, then the RTL against a self-checking testbench
+written from the interface specification independently of the RTL.
+
+The reference model in ``model/`` is a cycle-level Python model of the
+selection, occupancy, pipeline and drain. It gives the testbench its
+expected micro-op streams and measures throughput.
+
+Two Murphi models check the lookup protocol before its RTL, at the smallest
+size at which requests collide. The protocol model has the messages between
+front end, block, decoders and load-store unit (lookup, miss report, resume,
+flush, build, invalidate), and a message that a state does not expect is an
+error. The pipeline model steps S to Q cycle by cycle with the request
+buffers, occupancy, halt, redirect, epoch and valid tables, and has only the
+stalls and bypasses given here. Both check ownership (one way per tag and
+owner), data (a hit returns the micro-ops of the owner's last build), order
+(each thread's micro-ops reach rename in request order, with no gap or
+repeat) and deadlock. ``make model`` runs them outside CI. Their findings,
+the decisions they forced, the size they ran at and what they leave out are
+recorded in this section when they have run, and each counterexample becomes
+a testbench run.
+
+The testbench prints ``FIGURE uops_per_cycle`` in its workload run and has
+these runs.
+
+=========================  ==========================================================
+Run                        Checks
+=========================  ==========================================================
+``+test=workload``         four-thread hit workload, micro-ops per cycle to rename,
+                           activity for power
+``+test=stall_full``       rename stalled with four threads requesting, occupancy and
+                           overflow assertions
+``+test=flush_offsets``    a flush at every offset from grant to drain
+``+test=miss_resume``      a miss behind a queued line with rename stalled, build,
+                           resume and second lookup, exact micro-op sequence
+``+test=builds``           back-to-back builds to one bank, one set and one line
+``+test=reset_core``       core reset alone in mid-traffic, access in the first cycle
+                           after
+``+test=reset_fabric``     fabric reset alone in mid-traffic, access in the first
+                           cycle after
+``+test=parity``           parity error on line A and tag miss on A + 1 in one grant,
+                           two threads missing in one cycle
+``+test=latency``          7 cycles on every first-chance pick and after each flush
+                           and resume, a demoted thread redirected behind two level-1
+                           threads
+``+test=ahb``              registers, counters, error responses
+``+test=random``           random mix with invalidates and fill traffic
+=========================  ==========================================================
+
+The sign-off command checks the testbench on RTL and netlists, coverage and
+mutants, equivalence, clock-domain crossings, timing in both modes, the
+layout and the power grid. Our own scripts add a scan shift simulation
+through every chain, a four-state simulation in which no control output is
+unknown after reset, and the targets that the command does not measure.
+
+Throughput study
+================
+
+The requirement is at least 5 micro-ops per cycle to rename on the
+four-thread hit workload. In that workload all four threads are enabled and
+at miss level 1, rename is ready every cycle, and no flush, build or
+invalidate happens during the measurement. Thread *t* requests line
+addresses 0x1000 x *t* + *i* for *i* = 0 to 63, over and over, and
+presents the next one whenever ``lkp_ready`` is high. These 256 lines fill
+sets 0 to 15 of every bank exactly, one way per thread, and are built with
+four micro-ops each before the measurement, so every lookup hits. The figure
+is the number of micro-ops that rename takes in 2,000 cycles, starting 300
+cycles after the first lookup, divided by 2,000.
+
+The reference model runs the workload at ``QUEUE_DEPTH`` 12, 16, 20 and 24
+and reports the figure together with the share of cycles lost to bank
+conflicts, to full queues and to an empty rename register. The depth is
+chosen as the smallest that meets 5 micro-ops per cycle with margin, weighed
+against its area from trial synthesis. The figures come from the model's run
+and the testbench's ``+test=workload`` run and are entered here from those
+runs.
+
+References
+==========
+
+* An Instruction Fetch Policy Based on Multiple Fetch Priorities for SMT
+  Processors, section 3 (miss levels from per-thread L1 and L2 miss
+  counters).
+* An Instantaneous IPC Based Instruction Fetch Policy for SMT Processors,
+  section 4.2 (the cap on a thread's fetch by its free queue entries).
