@@ -1,0 +1,176 @@
+Model checking of the lookup protocol and the S to Q pipeline
+=============================================================
+
+We wrote two Murphi models before the RTL and checked them with Rumur, using
+two checker threads. ``make model`` generates each checker, compiles it with
+``cc -O2 -mcx16``, and fails on any error or on a run longer than five minutes.
+Both models pass.
+
+========================  ==========================================  ==========  ======  ========
+Model                     Size                                        States      Time    Result
+========================  ==========================================  ==========  ======  ========
+``uoc_protocol.m``        2 threads, 2 lines sharing one set of        1,173,976   34 s    no error
+                          2 ways, 2 pending requests per thread,
+                          2-entry build buffer
+``uoc_pipeline.m``        2 threads, 2 banks of one set of 2 ways,     4,362,339   122 s   no error
+                          3 lines, 2 micro-ops a line, queues of 4,
+                          rename width 2, 2-entry request and build
+                          buffers
+========================  ==========================================  ==========  ======  ========
+
+The protocol model
+------------------
+
+This model has one rule per message: a request accepted under ``lkp_ready``,
+the miss report, the build from the decoders, the resume, the flush and the
+thread invalidate. The front end is a state machine (running, waiting for the
+build of a missed line, build accepted), and any message that its state does not
+expect is an error. So is a miss report for any line other than the oldest one
+not yet delivered, a resume to a thread that is not halted, a delivery out of
+request order, and a line delivered to a thread that does not own it. Two ways
+must never hold the same line for one owner. A liveness property asks that each
+thread can always deliver again. A ghost bit lets the front end stop flushing
+for good, so every state is also checked for progress without a flush to rescue
+it.
+
+Granting moves nothing that another agent sees, so a thread's request buffer
+and its lookups in flight are one queue of pending requests here. A build
+completes in one step, and the victim is any way.
+
+The pipeline model
+------------------
+
+One rule firing is one core cycle, with every table of the plan: request
+buffers, per-bank grant and stage registers for T, C, D and X, the two port
+registers, valid, owner and tag of every way, replacement state, occupancy
+(queued and in flight), queues, the rename output register and its round-robin
+pointer, halt, redirect, epoch, the squash register, the miss registers, the
+build buffer and the build's T and C registers, the registered invalidate and
+the parity-invalidate register. Builds hold their bank for their S cycle and the
+next. No stall or bypass beyond the plan's is modelled.
+
+Each cycle the front end presents its next line whenever it is running and has
+one left. The decoders build a missed line as soon as ``bld_ready`` allows, and
+one event may be chosen: a flush of either thread, a resume of a thread whose
+build was accepted, a thread invalidate, or a data parity error on the line at X
+in bank 0. The checks are:
+
+- every queue write is the line that thread's request order expects next, after
+  flushes, misses and resumes,
+- a hit returns the count of its own line, from a way that the thread owns,
+- occupancy never exceeds the queue depth and never goes below zero,
+- occupancy equals the slots of the thread's live lookups exactly (the line
+  that missed keeps its slots until the squash in the next cycle),
+- no lookup meets a build of its bank in T or C,
+- the epoch check at Q never drops a write that a kill had not already
+  dropped,
+- a thread that is eligible at S is granted within five cycles, and
+- the front end never gets a miss report that it does not expect or that is
+  out of order.
+
+What the models leave out
+-------------------------
+
+A first pipeline model, with free inputs in every cycle and looping programs,
+did not finish within five minutes (above 16 million states, and growing).
+These cuts brought it down, and each one leaves something unchecked:
+
+- Each thread runs lines 0, 1 and 2 once, restarted only by a resume or by the
+  one flush. Line 2 is short, with one micro-op.
+- At most one flush (always to line 0), one invalidate and one parity error
+  happen in a run, so two flushes are never in flight together and the epoch
+  never wraps.
+- Rename is ready on alternate cycles instead of freely. A free choice tripled
+  the states.
+- Miss levels, thread enable, tag parity errors, AHB-Lite, counters and the fill
+  bus are not modelled. The tie-break and drain pointers are modelled, but the
+  throughput they give is measured only in the reference model.
+- The data check is by line count and owner. An earlier version compared a
+  content version with the last completed build, but it cost too many states
+  at no gain, because builds of one line complete in order and the assertions
+  on bank sharing cover reads racing writes.
+- Progress in the pipeline model is checked by the exact occupancy invariant and
+  the five-cycle bound on grants. A liveness property was tried, but its pass
+  did not finish in time. The protocol model does keep its liveness check.
+
+The protocol model stays at 2 lines. With 3 lines it explored 35 million states
+in five minutes and would still have had its liveness pass to run.
+
+Findings
+--------
+
+One counterexample came from the design itself.
+
+**A miss report crosses a flush.** Thread 0 presents line 0, which misses at X.
+In the next cycle ``lkp_miss_valid[0]`` is high, and in that same cycle the
+front end flushes thread 0 to line 1. The model's front end then took the miss
+report for the new path and saw a miss for line 0 where it expected line 1. We
+decided that a miss report seen in the cycle of a flush of the same thread
+belongs to the old path, and the front end ignores it. After the flush cycle the
+block reports no miss for any lookup accepted before the flush, because the
+flush kills S to X and wins over a miss decided at X in the same cycle. This
+becomes specification text on the lookup interface and a case of the
+``flush_offsets`` testbench run (a flush in the cycle of ``lkp_miss_valid``).
+
+The reference model gave one more. **A request presented with a flush needs
+lkp_ready.** ``lkp_ready`` is registered, so in the flush cycle it still
+reflects the old path's buffer. When the old path had filled the buffer, the
+request that comes with the flush is not accepted, and the front end must
+present it again in the next cycle, when ``lkp_ready`` is high. The 7-cycle
+bound after a redirect then counts from that cycle. The ``latency`` run has to
+drive the flush this way as well.
+
+Three traces were faults of the models (an undefined field after a flush, a tag
+range too small for three lines, and a build request lost on a flush) and were
+fixed in the models.
+
+Decisions
+---------
+
+These points were not settled by the plan, and the models follow them.
+
+========================================================  ==============================================
+Decision                                                  Reason
+========================================================  ==============================================
+A build cancelled by a thread invalidate writes nothing:  A tag-row write that left valid and owner
+no tag or data write, and valid, owner and replacement    alone would give the victim way a tag of the
+state stay as they are.                                   cancelled line under the old owner.
+The short-line return register, loaded at the end of C,   Otherwise the return lands after the flush has
+is dropped with its lookup by a flush or squash in C.     set occupancy to zero, and wraps it.
+A build at the head of the buffer whose thread has an     The build buffer drops it in that cycle, so a
+invalidate acting in this cycle is not granted.           grant would leave a cancelled build holding a
+                                                          bank.
+When an invalidate or parity clear and a build hit one    The build writes new contents, and the clear
+way in one cycle, the build wins and the way is valid.    refers to the old ones.
+A grant to a thread flushed in the S cycle is dropped,    Selection ranks from registered state, and
+and its pick is lost for that cycle.                      ``lkp_flush`` arrives too late to re-rank.
+The drain's round-robin pointer moves to the thread       The usual round-robin arbiter. It does not
+after the one drained, only when the output register      move when nothing is drained.
+loads.
+A thread flushed in a cycle is not a drain candidate in   Its queue is emptied at the end of that cycle.
+that cycle.
+A build requested for a missed line is still made when    Builds do not depend on the path, and the line
+the front end flushes before it is sent.                  is correct either way.
+========================================================  ==============================================
+
+Checks of the checks
+--------------------
+
+To see that the checks can fail, we ran changed copies of the pipeline model.
+Each was caught: a second pick without the room check (occupancy went out of
+range), a flush that kills nothing (the occupancy invariant), a build that holds
+its bank for one cycle (a lookup met the build write), and a miss on port 0 that
+does not squash port 1 (miss reported out of order). In the protocol model, a
+resume that leaves the thread halted ends in a deadlock. Negated probes showed
+that the pipeline model reaches both threads finishing their programs (also
+after a flush, an invalidate and a parity error), a full queue, a full thread
+with another thread requesting, a grant to each thread in one cycle, a short
+line returning slots in D, a cancelled build in C, and a build evicting the
+other thread's line.
+
+What was not checked
+--------------------
+
+Everything listed as left out above. The 7-cycle latency and the drain policy's
+throughput are checked only by the reference model's tests and throughput run,
+not by these models.
