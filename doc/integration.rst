@@ -91,7 +91,7 @@ Scan
 ====
 
 Scan is full, with 32 chains stitched by location, each in one clock domain.
-``scan_in[0]`` and ``scan_out[0]`` carry the one ``hclk`` chain, and the
+``scan_in[31]`` and ``scan_out[31]`` carry the one ``hclk`` chain, and the
 other 31 chains are on ``clk``. In shift mode ``scan_en`` is 1, both clocks
 run at 10 ns, every scan port has a 4 ns budget, and every clock gate is
 forced on. The reset synchronizers are outside the chains and hold the

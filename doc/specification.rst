@@ -39,7 +39,7 @@ valid, owner, replacement        flops, 1,024 valid bits, 2,048 owner bits,
                                  64 x 3 pseudo-LRU bits per bank
 request buffer, per thread       4 line addresses
 build buffer                     2 builds
-micro-op queue, per thread       ``QUEUE_DEPTH`` = 16 entries in flops, legal 12 to 24
+micro-op queue, per thread       ``QUEUE_DEPTH`` = 12 entries in flops, legal 12 to 24
 ===============================  ==================================================
 
 Way *w*'s tag entry sits at ``[64*w +: 64]`` of the tag row.
@@ -85,9 +85,9 @@ T      2      tag macro read, the grant register driving the       tag macro
               address
 C      3      tag, owner and valid compare, way select, data       data macro, short-line count
               address
-D      4      data macro read, short-line slots returned           bank read register
-X      5      crossbar to ports 0 and 1, parity check, miss        port and miss registers
-              decision
+D      4      data macro read, micro-op parity check, short-line   bank read register
+              slots returned
+X      5      crossbar to ports 0 and 1, miss decision             port and miss registers
 Q      6      compacting write of up to eight micro-ops            queue flops
 =====  =====  ===================================================  ==============================
 
@@ -119,7 +119,16 @@ Every cycle count of the design follows from this table.
   bits.
 * A parity miss decided in X clears the line's valid bit at the end of the
   next cycle, from a register.
-* The pseudo-LRU bits change at X for a delivered hit and at C for a build.
+* The pseudo-LRU bits of a delivered hit are written at the end of the
+  cycle after X, from a register in the miss unit. A build's valid, owner and
+  pseudo-LRU bits are written at the end of D. Both updates are later than the
+  compare that decided them because the compare in C already uses the
+  macro's slow clock-to-output. Bypasses at T and C make every compare and
+  way choice see the state as if the update had landed at once, so the late
+  write is not visible at the ports.
+* The micro-op parity of the data row is checked in D, straight after the
+  macro, and travels to X as one bit. Checked after the crossbar it would
+  add about 300 ps to X.
 
 Selection
 =========
@@ -292,7 +301,10 @@ sets no valid bit. A build accepted in cycle *n* + 1 is kept.
 Queues and drain
 ================
 
-Each thread's queue holds ``QUEUE_DEPTH`` micro-ops in flops. Q writes up to
+Each thread's queue holds ``QUEUE_DEPTH`` micro-ops in flops. The depth is 12,
+the smallest legal one, because trial synthesis gave about 64,600 cells at 12
+against 68,800 at 16, both above the planned 50,000, and the reference model
+still gives 5.45 micro-ops per cycle at 12 (section Throughput study). Q writes up to
 eight micro-ops, port 0's count then port 1's, and the two ports may go to
 one thread or to two. The organization of the queue is free, as long as it
 gives the drain the six oldest entries in order, keeps a registered count,
@@ -426,9 +438,9 @@ Modes and scan
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
 and ``scan_en`` is 1. Scan is full. The flow stitches 32 chains by location,
-each in one clock domain. Chain 0 holds the ``hclk`` flops (about 120) and
-chains 1 to 31 share the ``clk`` flops, about 465 each, so a load takes about
-4.7 us at 100 MHz.
+each in one clock domain. Chains 0 to 30 share the ``clk`` flops, about 500
+each, and chain 31 holds the ``hclk`` flops (64), so a load takes about 5 us at
+100 MHz.
 
 ``scan_en`` forces every clock gate on through its test enable. The reset
 synchronizers' own flops clear asynchronously, have no scan equivalent and
@@ -455,7 +467,8 @@ Module                   Count   Contents
                                  flops, compare, build read-modify-write, bank read
                                  register
 ``uoc_crossbar``         1       pair-level and port-level multiplexers
-``uoc_miss_unit``        1       parity checks, miss decision, port and miss registers
+``uoc_miss_unit``        1       miss decision, port and miss registers (the parity
+                                 checks sit in each bank's D stage)
 ``uoc_queue``            4       micro-op queue
 ``uoc_drain``            1       drain choice and rename output register
 ``uoc_fill_stage``       1       two fill bus stages with gated data
@@ -561,7 +574,10 @@ repair needs it, and a project script holds it to 35% of the cells.
 Every fakeram input needs 50 ps of hold. Repairing that with hold buffers
 would take thousands of cells on the 2,120 macro inputs, so the macro clock
 pins get their own branch of the ``clk`` tree, arriving 30 to 50 ps ahead of
-the register sinks. The register-to-macro paths (grant register to tag
+the mean arrival at the register sinks at the slow and typical corners. The
+tree is faster at the fast corner, where the lead shrinks with it (to about
+0.6 times its slow-corner value) and must stay at least 15 ps, which the
+hold check at the macro inputs then covers. The register-to-macro paths (grant register to tag
 address, compare to data address) pay for that, and the read paths from the
 macros gain it. The ``hclk`` tree stays in the west strip.
 
