@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Four-thread hit workload on the reference model: micro-ops per cycle to rename."""
+"""Micro-ops per cycle to rename on the four-thread hit workload."""
 
 import argparse
 import random
@@ -33,6 +33,9 @@ def run(queue_depth, ready_fraction=1.0, drain_policy=DRAIN_POLICY_STATED, seed=
     expected_uop = [0] * THREADS
     taken = [0] * THREADS
     conflicts = 0
+    full_cycles = 0
+    empty_cycles = 0
+    short_cycles = 0
 
     for cycle in range(WARM_UP_CYCLES + MEASURED_CYCLES):
         inputs = Inputs()
@@ -41,6 +44,8 @@ def run(queue_depth, ready_fraction=1.0, drain_policy=DRAIN_POLICY_STATED, seed=
             inputs.lkp_valid[thread] = True
             inputs.lkp_addr[thread] = thread_line(thread, next_index[thread])
         inputs.ren_ready = ready_fraction >= 1.0 or rename_random.random() < ready_fraction
+        held_by_room = any(
+            cache.request_buffer[t] and cache.queue_depth - cache.occupancy(t) < 4 for t in range(THREADS))
 
         record = cache.step(inputs)
 
@@ -64,6 +69,9 @@ def run(queue_depth, ready_fraction=1.0, drain_policy=DRAIN_POLICY_STATED, seed=
             if record.taken_thread is not None:
                 taken[record.taken_thread] += len(record.taken_uops)
             conflicts += record.bank_conflict
+            full_cycles += held_by_room and not record.grants
+            empty_cycles += inputs.ren_ready and record.taken_thread is None
+            short_cycles += 0 < len(record.taken_uops) < 6
 
     total = sum(taken)
     return {
@@ -73,13 +81,16 @@ def run(queue_depth, ready_fraction=1.0, drain_policy=DRAIN_POLICY_STATED, seed=
         "uops_per_cycle": total / MEASURED_CYCLES,
         "shares": [count / total if total else 0.0 for count in taken],
         "conflict_rate": conflicts / MEASURED_CYCLES,
+        "full_rate": full_cycles / MEASURED_CYCLES,
+        "empty_rate": empty_cycles / MEASURED_CYCLES,
+        "short_rate": short_cycles / MEASURED_CYCLES,
         "max_occupancy": cache.max_occupancy,
     }
 
 
 def table(rows):
     header = ("QUEUE_DEPTH", "Rename ready", "Drain policy", "uops/cycle",
-              "Share t0", "Share t1", "Share t2", "Share t3", "Conflicts/cycle")
+              "Share t0", "Share t1", "Share t2", "Share t3", "Conflict", "Full", "Empty", "Short")
     lines = []
     for row in rows:
         lines.append((
@@ -89,6 +100,9 @@ def table(rows):
             f"{row['uops_per_cycle']:.3f}",
             *(f"{share:.3f}" for share in row["shares"]),
             f"{row['conflict_rate']:.3f}",
+            f"{row['full_rate']:.3f}",
+            f"{row['empty_rate']:.3f}",
+            f"{row['short_rate']:.3f}",
         ))
     widths = [max(len(header[i]), *(len(line[i]) for line in lines)) for i in range(len(header))]
     rule = "  ".join("=" * width for width in widths)

@@ -1,9 +1,4 @@
-"""Cycle-level reference model of the Razgrad-UOC lookup pipeline, queues and drain.
-
-One call of step() is one core clock cycle. Everything combinational reads the
-registered state left by the previous cycle, and every register is updated
-together at the end of step(), as the flops would be at the clock edge.
-"""
+"""Cycle-level reference model of the lookup pipeline, queues and drain."""
 
 from dataclasses import dataclass, field
 
@@ -140,7 +135,7 @@ class PseudoLru:
 
 class UopCache:
 
-    def __init__(self, queue_depth=16, drain_policy=DRAIN_POLICY_STATED):
+    def __init__(self, queue_depth=12, drain_policy=DRAIN_POLICY_STATED):
         if not 12 <= queue_depth <= 24:
             raise ValueError("QUEUE_DEPTH must be 12 to 24")
         self.queue_depth = queue_depth
@@ -195,7 +190,6 @@ class UopCache:
 
         self.max_occupancy = 0
 
-    # ------------------------------------------------------------------
     def occupancy(self, thread):
         return len(self.queue[thread]) + self.inflight[thread]
 
@@ -265,7 +259,6 @@ class UopCache:
                 assert key not in seen, "two ways hold one tag and owner"
                 seen.add(key)
 
-    # ------------------------------------------------------------------
     def _rank(self, eligible):
         def key(thread):
             level = self.miss_level[thread] if self.miss_priority_enable else 1
@@ -331,8 +324,9 @@ class UopCache:
         most = max(counts.values())
         return next(thread for thread in order if counts.get(thread, 0) == most)
 
-    # ------------------------------------------------------------------
     def step(self, inputs=None):
+        """One core cycle. Everything reads the registers left by the last cycle, and every
+        register loads at the end, as at the clock edge."""
         inputs = inputs or Inputs()
         record = CycleRecord(cycle=self.cycle)
         flush = list(inputs.lkp_flush)

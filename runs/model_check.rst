@@ -12,7 +12,7 @@ Model                     Size                                        States    
 ``uoc_protocol.m``        2 threads, 2 lines sharing one set of        1,173,976   34 s    no error
                           2 ways, 2 pending requests per thread,
                           2-entry build buffer
-``uoc_pipeline.m``        2 threads, 2 banks of one set of 2 ways,     4,362,339   122 s   no error
+``uoc_pipeline.m``        2 threads, 2 banks of one set of 2 ways,     4,362,339   121 s   no error
                           3 lines, 2 micro-ops a line, queues of 4,
                           rename width 2, 2-entry request and build
                           buffers
@@ -64,7 +64,8 @@ in bank 0. The checks are:
 - no lookup meets a build of its bank in T or C,
 - the epoch check at Q never drops a write that a kill had not already
   dropped,
-- a thread that is eligible at S is granted within five cycles, and
+- a thread that is eligible at S goes at most four cycles in a row without a
+  grant, and
 - the front end never gets a miss report that it does not expect or that is
   out of order.
 
@@ -72,7 +73,7 @@ What the models leave out
 -------------------------
 
 A first pipeline model, with free inputs in every cycle and looping programs,
-did not finish within five minutes (above 16 million states, and growing).
+did not finish within five minutes (more than 14 million states, and growing).
 These cuts brought it down, and each one leaves something unchecked:
 
 - Each thread runs lines 0, 1 and 2 once, restarted only by a resume or by the
@@ -85,12 +86,13 @@ These cuts brought it down, and each one leaves something unchecked:
 - Miss levels, thread enable, tag parity errors, AHB-Lite, counters and the fill
   bus are not modelled. The tie-break and drain pointers are modelled, but the
   throughput they give is measured only in the reference model.
-- The data check is by line count and owner. An earlier version compared a
-  content version with the last completed build, but it cost too many states
-  at no gain, because builds of one line complete in order and the assertions
-  on bank sharing cover reads racing writes.
+- The data check is by line count and owner. With a content version compared
+  against the last completed build as well, the cut-down model ran past five
+  minutes. Builds of one line complete in order, and the assertions on bank
+  sharing cover reads racing writes, which leaves a stale way as the main case
+  that only the version check would catch.
 - Progress in the pipeline model is checked by the exact occupancy invariant and
-  the five-cycle bound on grants. A liveness property was tried, but its pass
+  the four-cycle bound on grants. A liveness property was tried, but its pass
   did not finish in time. The protocol model does keep its liveness check.
 
 The protocol model stays at 2 lines. With 3 lines it explored 35 million states
@@ -119,6 +121,16 @@ request that comes with the flush is not accepted, and the front end must
 present it again in the next cycle, when ``lkp_ready`` is high. The 7-cycle
 bound after a redirect then counts from that cycle. The ``latency`` run has to
 drive the flush this way as well.
+
+**A redirected thread can wait four cycles.** The four-cycle bound is tight. In
+the longest wait, thread 1 is flushed to line 0 in bank 0. The build of thread
+1's missed line and then the build of thread 0's line, both in bank 0, are
+granted two cycles apart and hold the bank for four cycles. In the next cycle
+thread 0, resumed and redirected too, wins the tie-break for bank 0, so thread 1
+waits a fourth cycle. Every cause is in the plan's list. Note that builds to
+one bank, granted every other cycle, keep lookups off that bank for as long as
+they keep coming. The specification should say so, and the ``latency`` run
+should include this case.
 
 Three traces were faults of the models (an undefined field after a flush, a tag
 range too small for three lines, and a build request lost on a flush) and were

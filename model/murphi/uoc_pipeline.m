@@ -1,7 +1,7 @@
 -- The S to Q pipeline, one rule firing per core clock cycle
 
--- Sizes are scaled so that a line holds two micro-ops: a queue of four slots takes two full
--- lines, as sixteen slots take four lines of four, and a pick takes at most two lines.
+-- Sizes are scaled so that a line holds two micro-ops. A queue of four slots then takes two
+-- full lines, the fewest at which the cap on a pick matters, and a pick takes at most two.
 const
   THREADS: 2;
   BANKS: 2;
@@ -14,7 +14,7 @@ const
   BUFFER_DEPTH: 2;
   BUILD_DEPTH: 2;
   EPOCHS: 2;
-  WAIT_LIMIT: 6;
+  WAIT_LIMIT: 5;
 
   -- one event per cycle besides the requests, which the front end presents whenever it can
   EVENT_NONE: 0;
