@@ -1,0 +1,95 @@
+{
+  "top": "razgrad_uoc",
+  "files": [
+    "rtl/uoc_pkg.sv",
+    "rtl/uoc_sync.sv",
+    "rtl/uoc_reset_sync.sv",
+    "rtl/uoc_clock_gate.sv",
+    "rtl/uoc_tag_sram.sv",
+    "rtl/uoc_data_sram.sv",
+    "rtl/uoc_request_buffer.sv",
+    "rtl/uoc_build_buffer.sv",
+    "rtl/uoc_thread_state.sv",
+    "rtl/uoc_selector.sv",
+    "rtl/uoc_bank.sv",
+    "rtl/uoc_crossbar.sv",
+    "rtl/uoc_miss_unit.sv",
+    "rtl/uoc_queue.sv",
+    "rtl/uoc_drain.sv",
+    "rtl/uoc_fill_stage.sv",
+    "rtl/uoc_counters.sv",
+    "rtl/uoc_config_core.sv",
+    "rtl/uoc_ahb_slave.sv",
+    "rtl/razgrad_uoc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "razgrad_uoc_tb",
+    "files": [
+      "tb/uoc_tb_pkg.sv",
+      "tb/razgrad_uoc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stall_full",
+      "+test=flush_offsets",
+      "+test=miss_resume",
+      "+test=builds",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=parity",
+      "+test=latency",
+      "+test=ahb",
+      "+test=random"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/uoc_model.py",
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/razgrad_uoc.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_uops_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
