@@ -1,0 +1,3 @@
+# Write the gate netlist of a placed database
+read_db $::env(PLACED_DB)
+write_verilog $::env(PLACED_NETLIST)
