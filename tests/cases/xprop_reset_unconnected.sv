@@ -1,0 +1,11 @@
+// Reset synchronizer whose output never asserts, as if the reset input were left unconnected
+module uoc_reset_sync (
+  input  logic clk,
+  input  logic async_rst_n,
+  input  logic scan_en,
+  output logic sync_rst_n
+);
+
+  assign sync_rst_n = 1'b1 | scan_en;
+
+endmodule
