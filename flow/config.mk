@@ -1,0 +1,85 @@
+# Razgrad-UOC on OpenROAD-flow-scripts, asap7
+export DESIGN_NAME = razgrad_uoc
+export PLATFORM = asap7
+export NUM_CORES = 8
+
+flow_dir := $(abspath $(dir $(DESIGN_CONFIG)))
+project_dir := $(abspath $(flow_dir)/..)
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(project_dir)/build/synth/razgrad_uoc.v
+export SDC_FILE ?= $(project_dir)/constraints/razgrad_uoc.sdc
+# The flow drops SDC_FILE after synthesis. The clock tree hook reads the constraints again.
+export CONSTRAINTS_SDC := $(SDC_FILE)
+export POST_SYNTH_TCL = $(flow_dir)/post_synth.tcl
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# Libraries and corners
+# The first flavour gives the taps, ties and fill. The platform's own default corner is the fast one.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+export FLOORPLAN_UTILIZATION = 53
+export FLOORPLAN_ASPECT_RATIO = 2
+export PRE_FLOORPLAN_TCL = $(flow_dir)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(flow_dir)/scan_insert.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export IO_CONSTRAINTS = $(flow_dir)/pins.tcl
+export PDN_TCL = $(flow_dir)/pdn.tcl
+export POST_PDN_TCL = $(flow_dir)/post_pdn.tcl
+
+# Pins
+# The fill bus needs 625 pins on each of the south and north edges within the centre channel,
+# so pins may sit on neighbouring tracks.
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# Placement
+# A target density below the platform's keeps local density well under 70%, which leaves room
+# for cell swaps and local repair in a later change to the frozen layout.
+export SCAN_CHAINS = 32
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(flow_dir)/post_global_place.tcl
+export POST_RESIZE_TCL = $(flow_dir)/post_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(flow_dir)/post_detail_place.tcl
+
+# Clock tree
+# Registers, clock gates and tree buffers are LVT. The skew bound keeps the tree builder from
+# spending skew on timing, so the port registers stay near the mean arrival.
+export PRE_CTS_TCL = $(flow_dir)/pre_cts.tcl
+export POST_CTS_TCL = $(flow_dir)/post_cts.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+  -root_buf BUFx12f_ASAP7_75t_L -max_skew 30
+# SRAM clock branch: its buffer, and its lead over the register mean at the slow corner in ps
+export SRAM_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export SRAM_CLOCK_LEAD = 40
+# Timing is repaired in the hook, once the port budgets are read against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# Repair
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 10
+# The flow drops HOLD_SLACK_MARGIN before detailed routing, so the routed repair has its own.
+export ROUTED_HOLD_MARGIN = 10
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(flow_dir)/pre_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(flow_dir)/post_detail_route.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(flow_dir)/pre_final_report.tcl
