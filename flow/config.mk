@@ -22,6 +22,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
 # Libraries and corners
 # The first flavour gives the taps, ties and fill. The platform's own default corner is the fast one.
 export ASAP7_USE_VT = LVT RVT SLVT
+
+# Registers, latches and clock gates stay LVT, so repair may not swap them to another Vt. The
+# platform sets this list after us, hence the override; its own entries are repeated here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+  DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL \
+  DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL
 export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
@@ -50,7 +56,7 @@ export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 # for cell swaps and local repair in a later change to the frozen layout.
 export SCAN_CHAINS = 32
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/scan_stitch.tcl
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.50
 export POST_GLOBAL_PLACE_TCL = $(flow_dir)/post_global_place.tcl
 export POST_RESIZE_TCL = $(flow_dir)/post_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(flow_dir)/post_detail_place.tcl

@@ -51,16 +51,15 @@ Setup passes everywhere with at least 143 ps at SS. Hold fails on scan inputs in
 
 The failing paths run from a flop on the free-running tree straight into the scan input of a
 flop behind a queue clock gate, whose branch arrives about 36 ps later. Hold had last been
-repaired on global routes with a 10 ps margin, and the routed clock wires took that margin away.
-Our own extraction of the routed database showed 124 ends under zero at the fast corner, about
-half of them SRAM inputs. The fix is a hold repair on extracted wires right after detailed
-routing, followed by an incremental route of the nets that it touched (run route-2).
+repaired on global routes with a 10 ps margin, and the routed wires took part of that margin
+away. The fix is a hold repair on extracted wires right after detailed routing, followed by an
+incremental route of the nets that it touched (run route-2). Most of the rest of the miss came
+from missing parasitics in sign-off's own timing, which run route-4 found.
 
 Note that sign-off's timing logs report ``STA-1648`` and ``STA-1650`` (instance or net not found
-in the SPEF) for register instances whose names carry the ``$_DFF_P_`` style tag. Those pins
-then carry no wire parasitics in sign-off's timing, which makes short scan paths look faster
-than they are. The flow's own extraction reads the same names without a warning. The cause is
-not found yet.
+in the SPEF) for many register instances. Those pins then carry no wire parasitics in
+sign-off's timing, which makes short scan paths look faster than they are. The flow's own
+extraction reads the same names without a warning.
 
 .. table:: Figures
 

@@ -19,6 +19,30 @@ The flow's own drop analysis reads 12.5 mV on VDD and 12.4 mV on VSS with the na
 against 11.0 and 14.0 mV in route-4, so the drop stays near 2% of the supply by the flow's
 estimate. Sign-off's drop check could not run, because its workload fails on the netlist.
 
+Sign-off timing passes on this layout, with parasitics on every loaded net::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        42 of 42 items passed
+
+.. table:: Worst slack of ``clk`` by mode and corner, sign-off timing
+
+   ======  ======  ===========  ==========
+   Mode    Corner  Setup (ps)   Hold (ps)
+   ======  ======  ===========  ==========
+   func    SS      +158.9       +25.5
+   func    TT      +257.8       +15.1
+   func    FF      +311.5       +8.8
+   shift   SS      +5,460       +25.5
+   shift   TT      +5,610       +15.1
+   shift   FF      +5,685       +8.8
+   ======  ======  ===========  ==========
+
+The grid and LVS checks passed again. When this record was written the DRC had checked 27 of its
+windows with no M6.W.2 marker, where route-3 had such markers in 99 of the windows checked. The
+DRC, the clock check and the rest of the run had not finished, so the verdict on this layout is
+still open.
+
 .. table:: Layout figures
 
    ==============================  ===========  ===========

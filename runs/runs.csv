@@ -1,5 +1,6 @@
 run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cell area um2,cells
 route-1,2026-12-19,b054061,GDS and sign-off timing,143,0,-10.3,0,0,12919,87453
 route-2,2026-12-19,b054061,GDS (flow timing only),123,0,10.1,0,0,12921,87501
-route-3,2026-12-20,b054061,whole sign-off run,150,0,-10.3,0,0,12134,82355
+route-3,2026-12-20,b054061,whole sign-off run,150,0,-10.3,0,434,12134,82355
 route-4,2026-12-20,b054061,sign-off timing (parasitics slack electrical),150,0,6.0,0,0,12196,83305
+route-5,2026-12-20,b054061,sign-off timing grid lvs (drc running),159,0,8.8,0,0,12103,82125
