@@ -49,7 +49,7 @@ PLACED_LIBS := $(SLOW_LIBS) \
 
 define eq_reference
 	mkdir -p $(dir $@)
-	gatesyn ref --top razgrad_uoc $(addprefix --lib ,$(SLOW_LIBS)) -G \
+	gatesyn ref --top razgrad_uoc $(addprefix --lib ,$(SLOW_LIBS)) \
 	  --findings $@.found $(1) -o $@ $(RTL_FILES)
 endef
 
