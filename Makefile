@@ -8,6 +8,7 @@ CONFIG := signoff/razgrad_uoc.toml
 include tools/tools.mk
 include tools/layout.mk
 include tools/checks.mk
+include tools/handoff.mk
 include model/murphi/model.mk
 
 .PHONY: all test model-test bench early ci-flow signoff clean
@@ -33,6 +34,14 @@ early: layout-place
 
 # What CI runs after the bench: the flow through placement, its checks and equivalence
 ci-flow: layout-check eq-placed early
+
+# The whole sign-off from a clean checkout: synthesis, layout to GDS, the sign-off command and
+# the project's own checks. The command's verdict is in build/signoff/razgrad_uoc/report.json.
+signoff:
+	$(MAKE) synth
+	$(MAKE) layout-handoff
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS); status=$$?; \
+	  $(MAKE) checks || status=1; exit $$status
 
 clean:
 	rm -rf build/*
