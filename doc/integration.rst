@@ -48,8 +48,9 @@ Resets.
 Pins and floorplan
 ==================
 
-The block is a 2:1 rectangle, about 316 by 158 um, with the long edges north
-and south. Its outline is fixed at RTL freeze and then given in the LEF.
+The block is a 2:1 rectangle of 332.64 by 166.32 um, with the long edges
+north and south. The outline follows from 53% utilization on the depth-12
+netlist and is given in the LEF.
 
 =====  ===============================================================
 Edge   Ports
@@ -101,37 +102,119 @@ block. ``scan_en`` must be 0 in functional mode.
 Hand-off views
 ==============
 
-``make handoff`` builds the views of the frozen block into
-``build/handoff/razgrad_uoc/`` and those of the ECO into
-``build/handoff/razgrad_uoc_eco/``. The views are built, never committed.
+``make handoff`` writes the views of the routed block into
+``build/handoff/razgrad_uoc/`` and then reads each of them back. It starts
+from the layout that ``make layout-handoff`` leaves. The views are built,
+never committed. The ECO's views come from the same target, with
+``HANDOFF_DB``, ``HANDOFF_GDS`` and ``HANDOFF_DIR`` pointing at its routed
+database, its GDS and ``build/handoff/razgrad_uoc_eco/``.
 
-=========  =========================  ==========================================
-View       File                       Contents
-=========  =========================  ==========================================
-GDS        ``razgrad_uoc.gds``        layout merged with the kit's cells and the
-                                      macros
-LEF        ``razgrad_uoc.lef``        abstract: outline, pins, obstructions on
-                                      M1 to M7, M9 supply pins
-Liberty    ``razgrad_uoc_ss.lib``,    timing model at SS for setup and at FF for
-           ``razgrad_uoc_ff.lib``     hold
-netlist    ``razgrad_uoc.v``          routed netlist with scan chains
-SPEF       ``razgrad_uoc.spef``       parasitics of the routed block
-SDC        ``razgrad_uoc_func.sdc``,  constraints of each mode
-           ``razgrad_uoc_shift.sdc``
-=========  =========================  ==========================================
+=========  ===============================  =====================================
+View       File                             Contents
+=========  ===============================  =====================================
+GDS        ``razgrad_uoc.gds``              layout merged with the kit's cells
+LEF        ``razgrad_uoc.lef``              abstract: outline, signal pins, M9
+                                            supply pins, obstructions
+Liberty    ``razgrad_uoc_SS.lib``,          timing model of functional mode at
+           ``razgrad_uoc_TT.lib``,          each corner
+           ``razgrad_uoc_FF.lib``
+netlist    ``razgrad_uoc.v``                routed netlist with the scan chains
+SPEF       ``razgrad_uoc_SS.spef``,         parasitics extracted from the routed
+           ``razgrad_uoc_TT.spef``,         layout
+           ``razgrad_uoc_FF.spef``
+SDC        ``razgrad_uoc.sdc``              constraints of functional mode
+=========  ===============================  =====================================
+
+The abstract blocks M1 to M9 over the whole outline, so the top level routes
+nothing across the block. It reaches the signal pins at the edges and joins
+its own grid to the ``VDD`` and ``VSS`` straps on M9. The outline in the LEF
+is 332.64 by 166.32 um. The kit's SRAM macros have a LEF abstract and no
+layout, so their cells in the GDS are empty.
+
+The netlist leaves out the taps, fill and decap cells, which have supply pins
+only. The parasitics are extracted with the platform's RC rules and the
+per-via resistances of its RC settings. Those rules hold one model, so the
+three SPEF files are the same. On the frozen layout this extraction gave
+6.5% more total capacitance than the sign-off extraction, and the netlist
+timed at SS within 6 ps of it (worst setup slack 97 ps against 91 ps, worst
+hold slack 24.3 ps against 24.1 ps).
+
+Each Liberty model is written in a session of its own with only that
+corner's libraries loaded, because with several corners loaded the fast
+model can take the slow clock-to-output and hide hold misses at the top
+level. The models are also written from a copy of the constraints without
+the ``set_driving_cell`` line, so that no driver on ``clk`` is counted into
+their arcs. The top level drives the port itself.
+
+``razgrad_uoc.sdc`` is written once the routed clock tree is loaded. The
+port budgets, which count from the mean clock arrival at the registers,
+then stand as fixed delays against one reference register pin, so the file
+needs no helper script. It holds ``scan_en`` at 0.
+
+Read-back
+---------
+
+=========  ===============================================================
+View       Read back by
+=========  ===============================================================
+GDS        KLayout: one top cell, ``razgrad_uoc``, inside the LEF outline,
+           and no empty cell other than the SRAM macros
+LEF        OpenROAD with the technology LEF: one signal pin for every port
+           bit of the netlist, and ``VDD`` and ``VSS``
+Liberty    OpenSTA, all three corners in one session, timing one instance
+           of the block
+netlist,   OpenSTA at SS: every net with a load finds its parasitics, every
+SPEF, SDC  constraint matches, and the block is timed
+=========  ===============================================================
+
+Port timing
+-----------
+
+The figures below come from the read-back of the models, with a propagated
+clock and no slew at ``clk``, 5 fF on each output and no input slew. They
+count from the ``clk`` pin, so they include the block's own clock insertion
+delay. That is why an input can have a negative setup time and a hold time
+of over 100 ps. A top-level tree that is balanced to the models' clock tree
+path sees the same delay in front of its own registers.
+
+==================  ==========  ==========  ==========
+Figure (ps)         SS          TT          FF
+==================  ==========  ==========  ==========
+``clk`` insertion   242 to 316  183 to 235  148 to 189
+clock to output,    513         368         286
+``ren_valid[0]``
+clock to output,    560         402         309
+``ren_thread[0]``
+clock to output,    411         299         237
+``ren_uops[0]``
+setup,              153         76          37
+``lkp_valid[0]``
+hold,               173         142         123
+``lkp_valid[0]``
+setup,              -25         -41         -46
+``lkp_addr[0]``
+hold,               128         115         105
+``lkp_addr[0]``
+==================  ==========  ==========  ==========
 
 Timing model caveats
 --------------------
 
 * The Liberty models describe functional mode only. Shift mode is closed
   inside the block against the 4 ns port budgets.
+* The setup and hold checks in the models include the block's own derates,
+  5% on every cell and net and 10% on the SRAM macros. The delay arcs (clock
+  to output and the clock tree path) are written without them, so the top
+  level's own 5% cell derate covers those arcs once, as on any other cell.
+  The table above gives the arcs as written.
 * The macros' timing comes from the kit's abstract fakeram models, which
   have one characterization. Every figure that rests on them, the block's
   port timing included, is an estimate.
-* The models hold the clock insertion delay of the port registers. The early
-  branch that feeds the macro clock pins is internal and does not show at the
-  ports.
 * The crossings between ``clk`` and ``hclk`` are internal and are not in the
-  models.
+  models. ``rst_n`` and ``hresetn`` appear as setup checks against their own
+  clocks, with no hold check, as in the block's constraints.
+* ``scan_en`` has no arcs, because it is held at 0. ``scan_in`` and
+  ``scan_out`` keep the arcs of the first and last register of each chain
+  at functional-mode timing.
 * The views of a build that has not passed sign-off are provisional. The
   README says which builds have passed.

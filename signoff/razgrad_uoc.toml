@@ -66,6 +66,6 @@ reason = "each reset is asserted asynchronously and released through its own two
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "hresetn", "u_core_reset.second_stage"]
+from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "scan_en holds both internal resets inactive in shift mode, so neither reset reaches a chain"

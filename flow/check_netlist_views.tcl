@@ -1,0 +1,41 @@
+# Read-back of the netlist, parasitics and constraints at the slow corner
+
+set design razgrad_uoc
+set views $::env(CHECK_DIR)
+
+foreach lib $::env(CHECK_LIBS) {
+  read_liberty $lib
+}
+read_verilog $views/$design.v
+link_design $design
+
+# Every net with a load must find its parasitics in the file. Outputs that drive nothing (the
+# carry of some adders, the unused bits of a tag row) have no wire and are passed over.
+read_spef $views/${design}_SS.spef
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set report [sta::redirect_string_end]
+set missing 0
+foreach line [split $report "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set net [get_nets -of_objects [get_pins $name]]
+  if {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+    puts "no parasitics: $name"
+    incr missing
+  }
+}
+puts "$missing loaded nets without parasitics"
+if {$missing} {
+  error "[file tail $views]/${design}_SS.spef misses $missing loaded nets"
+}
+
+read_sdc $views/$design.sdc
+check_setup -verbose
+
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
