@@ -25,7 +25,7 @@ Per-thread buses are packed vectors with thread *t*'s field at
 ``[W*t +: W]``. A line address is the 48-bit fetch address without its low
 five bits, 43 bits, and a micro-op is 64 bits. Threads are numbered 0 to 3.
 
-``QUEUE_DEPTH`` is the depth of each thread's micro-op queue, 12 in this build
+``QUEUE_DEPTH`` is the depth of each thread's micro-op queue, 16 in this build
 and legal from 12 to 24. It changes no port.
 
 Ports

@@ -39,7 +39,7 @@ valid, owner, replacement        flops, 1,024 valid bits, 2,048 owner bits,
                                  64 x 3 pseudo-LRU bits per bank
 request buffer, per thread       4 line addresses
 build buffer                     2 builds
-micro-op queue, per thread       ``QUEUE_DEPTH`` = 12 entries in flops, legal 12 to 24
+micro-op queue, per thread       ``QUEUE_DEPTH`` = 16 entries in flops, legal 12 to 24
 ===============================  ==================================================
 
 Way *w*'s tag entry sits at ``[64*w +: 64]`` of the tag row.
@@ -301,10 +301,17 @@ sets no valid bit. A build accepted in cycle *n* + 1 is kept.
 Queues and drain
 ================
 
-Each thread's queue holds ``QUEUE_DEPTH`` micro-ops in flops. The depth is 12,
-the smallest legal one, because trial synthesis gave about 64,600 cells at 12
-against 68,800 at 16, both above the planned 50,000, and the reference model
-still gives 5.45 micro-ops per cycle at 12 (section Throughput study). Q writes up to
+Each thread's queue holds ``QUEUE_DEPTH`` micro-ops in flops. The depth is 16.
+Trial synthesis gave about 65,600 cells at 12 and 68,800 at 16, both above the
+planned 50,000, so 12 would have come nearest to the planned size, and the
+reference model gives 5.45 micro-ops per cycle there (section Throughput
+study). We built and laid out depth 12 first. The equivalence check of its
+netlist against the RTL, however, gave no verdict within 30 minutes, with
+or without the resets named, while depth 16 is proved in about a minute on
+the same RTL. A netlist that can't be proved equal to the RTL can't be handed
+over, so the depth went back to the planned 16, which also gives the full
+drain width of 6.0 micro-ops per cycle and a margin that holds when rename
+is ready only 90% of the time (5.40 against 5.11). Q writes up to
 eight micro-ops, port 0's count then port 1's, and the two ports may go to
 one thread or to two. The organization of the queue is free, as long as it
 gives the drain the six oldest entries in order, keeps a registered count,

@@ -1,10 +1,14 @@
 include = "signoff/razgrad_uoc.limits.toml"
 design = "design.json"
 
+[vars]
+synth = "build/synth"                   # synthesis output folder, as SYNTH_DIR
+layout = "build/layout"                 # the layout's work folder, as LAYOUT_WORK
+
 [files]
-synth = "build/synth/razgrad_uoc.v"
-def = "build/layout/final/6_final.def"
-gds = "build/layout/final/6_final.gds"
+synth = "$synth/razgrad_uoc.v"
+def = "$layout/final/6_final.def"
+gds = "$layout/final/6_final.gds"
 
 [[mode]]
 name = "func"
