@@ -30,7 +30,7 @@ test: bench model-test
 
 # Constraints and taps on the placed design
 early: layout-place
-	$(SIGNOFF) run $(CONFIG) --early $(layout_results)/3_place.def --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(layout_results)/3_5_place_dp.def --out build/signoff/early
 
 # What CI runs after the bench: the flow through placement, its checks and equivalence
 ci-flow: layout-check eq-placed early
