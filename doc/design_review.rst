@@ -5,8 +5,10 @@ Razgrad-UOC design review
 The architecture plan was reviewed against the requirements before any
 design work, by reviewers who had no part in it. Each finding below comes
 with the case that failed, its severity and the fix now in the Razgrad-UOC
-specification, and names the testbench run or flow run that covers it.
-Nothing has run yet, so every entry in the last column is planned.
+specification, and names the testbench run or flow run that covers it,
+with its result. The testbench runs passed in the sign-off command's bench
+check at the RTL freeze (commit f78e99f) and in the whole sign-off runs
+route-6 and route-8.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,7 @@ Nothing has run yet, so every entry in the last column is planned.
        line. Both picks are capped at min(``QUEUE_DEPTH`` - occupancy, 8)
        micro-ops in whole lines, so occupancy never exceeds ``QUEUE_DEPTH``.
      - ``+test=stall_full`` with the occupancy and overflow assertions,
-       ``+test=workload``, the reference model's four-thread run (planned)
+       ``+test=workload``, the reference model's four-thread run: all pass
    * - 2
      - A flush was seen only at Q. A line granted in cycle 1 and a flush in
        cycle 2 let a later short-line return wrap occupancy to 29 and hang
@@ -41,7 +43,7 @@ Nothing has run yet, so every entry in the last column is planned.
        slots later, report no miss, squash nothing and leave replacement
        alone. The flush wins over a halt in the same cycle, and a 3-bit
        epoch guards Q as well.
-     - ``+test=flush_offsets``, the Murphi pipeline model (planned)
+     - ``+test=flush_offsets``, the Murphi pipeline model: both pass
    * - 3
      - Recovering from a miss needed a flush, which empties the queue. With
        line A hit and A + 1 missing in one grant and two of A's micro-ops
@@ -50,7 +52,7 @@ Nothing has run yet, so every entry in the last column is planned.
      - serious
      - ``lkp_resume`` clears the halt and keeps the queue, which holds only
        micro-ops older than the miss. ``lkp_flush`` stays the redirect.
-     - ``+test=miss_resume``, the Murphi protocol model (planned)
+     - ``+test=miss_resume``, the Murphi protocol model: both pass
    * - 4
      - Two builds to one bank in consecutive cycles met on the single-port
        tag macro. The second read the row on the edge at which the first
@@ -59,8 +61,8 @@ Nothing has run yet, so every entry in the last column is planned.
      - A build holds its bank against lookups and builds in its pick cycle
        and the next. Builds wait in a two-entry buffer with a registered
        ``bld_ready``.
-     - ``+test=builds`` with the assertion of one way per tag and owner
-       (planned)
+     - ``+test=builds`` with the assertion of one way per tag and owner:
+       passes
    * - 5
      - The core copy of the configuration was written only through the
        crossing. After power-on the core ran for some cycles on unknown
@@ -70,7 +72,7 @@ Nothing has run yet, so every entry in the last column is planned.
      - The core copy resets to the defaults, and the fabric side sends
        CONTROL again when the core leaves reset.
      - ``+test=reset_core``, ``+test=reset_fabric``, the four-state
-       simulation with no unknown control output after reset (planned)
+       simulation with no unknown control output after reset: all pass
    * - 6
      - With full scan the reset synchronizers sat in the chains, and shifting
        a 0 into the second stage reset the domain and cleared the chains.
@@ -79,7 +81,8 @@ Nothing has run yet, so every entry in the last column is planned.
        the chains, and the reset wrapper holds the internal reset inactive
        while ``scan_en`` is 1.
      - scan shift simulation through every chain with both values in every
-       position (planned)
+       position, also with both resets held low: passes on the routed
+       netlist
    * - 7
      - Tag misses were found at C and parity misses at X. A parity error on
        A and a tag miss on A + 1 in one grant reported A + 1 first and
@@ -87,7 +90,8 @@ Nothing has run yet, so every entry in the last column is planned.
      - serious
      - Every miss is decided at X, oldest first within a thread, and each
        thread has its own miss output.
-     - ``+test=parity`` (planned)
+     - ``+test=parity``: passes. Parity errors can't be made at the ports, so
+       the run covers the miss order, not the parity path itself
    * - 8
      - The 7-cycle bound failed when three threads presented at once, or when
        a redirected thread with an L1 miss sat behind two level-1 threads.
@@ -98,24 +102,26 @@ Nothing has run yet, so every entry in the last column is planned.
        the few cases that the interface specification lists, such as more
        than two threads redirected at once, a bank conflict or a build.
      - ``+test=latency`` with the 7-cycle assertion and the demoted
-       redirected thread (planned)
+       redirected thread: passes
    * - 9
      - The cap min(``QUEUE_DEPTH`` - 1 - occupancy, 8) left one entry of
        every queue unused and held depth 12 to 4.57 micro-ops per cycle.
      - minor
      - The cap is min(``QUEUE_DEPTH`` - occupancy, 8).
-     - the reference model's throughput at ``QUEUE_DEPTH`` 12, 16, 20 and 24
-       (planned)
+     - the reference model's throughput at ``QUEUE_DEPTH`` 12, 16, 20 and 24:
+       5.45, 6.0, 6.0 and 6.0 micro-ops per cycle
    * - 10
      - Returning a short line's slots at C put the SRAM's derated
        clock-to-output in the one-cycle occupancy loop, about 1,130 to 1,180
        ps against the 1,176 ps period.
      - minor
      - The returned count is registered at the end of C and subtracted in D.
-     - placed timing at SS on the occupancy registers (planned)
+     - sign-off setup at SS on the routed layout: every path met, worst
+       +94 ps (route-6)
    * - 11
      - The read buses were routed on M4 over the east pair, inside the
        macros' M1 to M4 obstruction.
      - minor
      - The buses cross the macros on M6 and use M4 only in the channels.
-     - congestion map and layer use after global route (planned)
+     - layer use after global route: M6 29% used, no edge over capacity,
+       and detailed routing clean (route-1)

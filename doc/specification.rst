@@ -12,8 +12,9 @@ configuration and event counters. The core's L2 instruction fill bus passes
 through the block in two flop stages.
 
 The block runs at 850 MHz in ASAP7 and ships 64 times per die, once in each
-core. It is laid out flat as one level, ``razgrad_uoc``, with about 50,000
-standard cells and eight SRAM macros. A hardened bank would add abstracts,
+core. It is laid out flat as one level, ``razgrad_uoc``, with eight SRAM
+macros and about 70,000 standard cells from synthesis, against the 50,000
+that the plan estimated (section Queues and drain). A hardened bank would add abstracts,
 flat timing and a second ECO for no gain at this size.
 
 What is seen at the ports, with every cycle count and ordering rule that
@@ -682,6 +683,14 @@ chosen as the smallest that meets 5 micro-ops per cycle with margin, weighed
 against its area from trial synthesis. The figures come from the model's run
 and the testbench's ``+test=workload`` run and are entered here from those
 runs.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit f78e99f, with ``QUEUE_DEPTH`` = 16. Synthesis gives
+69,780 cells, 15,513 of them registers, and 53% utilization with the macros
+gives a die of 336.42 by 168.21 um. From the freeze on, a change to the RTL
+needs a reason from a report, a review or a failing test.
 
 References
 ==========
