@@ -20,7 +20,7 @@ layout_flow := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(layout_results)/1_2_yosys.v -o $(layout_results)/1_2_yosys.sdc
 
 .PHONY: layout-netlist layout-floorplan layout-global-place layout-place layout-picture layout-check layout-clean \
-  layout-cts layout-global-route layout-route layout-final layout-handoff layout-final-picture
+  layout-cts layout-global-route layout-route layout-eco layout-final layout-handoff layout-final-picture
 
 # The flow's own synthesis step is skipped: the netlist and constraints are copied in its place.
 # Make is told to take these copies as old, so a new netlist clears every stage after them.
@@ -53,7 +53,17 @@ layout-global-route: layout-netlist
 layout-route: layout-netlist
 	$(layout_flow) route
 
-layout-final: layout-netlist
+# The routed ECO (flow/eco.tcl) stands in for the flow's copy of 5_3_fillcell.odb to 5_route.odb,
+# so the finishing stages take the changed database. It runs again whenever the filled route is newer.
+layout-eco: layout-netlist
+	$(layout_flow) $(layout_results)/5_3_fillcell.odb $(layout_results)/5_route.sdc
+	$(MAKE) --no-print-directory -f tools/layout.mk $(layout_results)/5_4_eco.odb
+
+$(layout_results)/5_4_eco.odb: $(layout_results)/5_3_fillcell.odb flow/eco.tcl
+	$(layout_flow) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cp $@ $(layout_results)/5_route.odb
+
+layout-final: layout-eco
 	$(layout_flow) finish
 
 # The sign-off configuration reads the final DEF and GDS from one fixed folder.
