@@ -59,8 +59,10 @@ def main():
     parser.add_argument("--macros", type=int, required=True, help="SRAM clock pins expected")
     parser.add_argument("--lead-ps", type=float, nargs=2, required=True, metavar=("LEAST", "MOST"),
                         help="how far the SRAM clock pins arrive ahead of the mean register arrival")
+    parser.add_argument("--fast-corner", help="corner whose faster tree shrinks the lead")
+    parser.add_argument("--fast-lead-ps", type=float, nargs=2, metavar=("LEAST", "MOST"),
+                        help="the lead's range at the fast corner")
     arguments = parser.parse_args()
-    least, most = arguments.lead_ps
 
     failures = []
     seen = set()
@@ -89,6 +91,9 @@ def main():
         mean = statistics.fmean(registers[arguments.clock])
         if len(macros) != arguments.macros:
             failures.append(f"{corner}: {len(macros)} SRAM clock pins, expected {arguments.macros}")
+        least, most = arguments.lead_ps
+        if corner == arguments.fast_corner and arguments.fast_lead_ps:
+            least, most = arguments.fast_lead_ps
         for clock, pin, arrival in sorted(macros, key=lambda macro: macro[1]):
             lead = mean - arrival
             good = clock == arguments.clock and least <= lead <= most
