@@ -106,7 +106,7 @@ $(CLOCK_DIR)/%.csv: FORCE
 
 clock-arrivals: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(corner).csv)
 	$(PYTHON) scripts/check_clock_arrivals.py --arrivals $^ --corners $(CLOCK_CORNERS) \
-	  --clock clk --period-ps 1176 --macros 8 --lead-ps 30 50
+	  --clock clk --period-ps 1176 --macros 8 --lead-ps 30 50 --fast-corner FF --fast-lead-ps 15 50
 
 .PHONY: FORCE
 FORCE:
