@@ -15,9 +15,11 @@ The netlist has 69,780 cells, 15,513 of them registers, and 53% utilization give
 Results
 -------
 
-These checks passed: lock, design, size, structure, placement, grid, crossings (with the
-corrected shift-mode entry), equiv, lvs, parasitics, slack, corners, macros, coverage, bench,
-power, rtl, ir, gatesim and routing. Electrical failed::
+The run ended in SIGNOFF FAIL after 76 minutes: 26 checks passed, electrical failed and the
+control mutants stayed open (12 of 20 caught, as on route-6). Among the passes are lock, design,
+size, structure, placement, grid, crossings (with the corrected shift-mode entry), equiv, lvs,
+drc (no marker beyond the stock ones), parasitics, slack, clocks, sdc, constrained, exceptions,
+corners, macros, coverage, bench, power, rtl, ir, gatesim and routing. Electrical failed::
 
     FAIL  electrical   11 of 13 items passed
           fail slew/func/SS: 21 pins over; worst g_queue[3].u_queue.queued[0]$_SDFF_PP0_/SE 0.3818 ns (at most 0.32),
@@ -38,9 +40,7 @@ share (2.2%) passed. The SRAM clock lead failed at the slow corner on three of e
     CLOCKS FAIL: SS: g_bank[1].u_bank.tag_array.macro/clk on clk arrives 52.4 ps ahead of the registers
     CLOCKS FAIL: SS: g_bank[3].u_bank.data_array.macro/clk on clk arrives 60.0 ps ahead of the registers
 
-The drc, clocks, mutants and record checks of this run had not ended when this record was
-written. Their results are in ``build/signoff/razgrad_uoc/report.json`` of the run, and
-``runs/signoff.csv`` is written by it at the end.
+The run wrote its main figures to ``runs/signoff.csv``, the baseline of the check ``record``.
 
 .. table:: Worst slack by mode and corner, sign-off timing of route-8
 
@@ -68,4 +68,9 @@ written. Their results are in ``build/signoff/razgrad_uoc/report.json`` of the r
    Static drop, worst rail         0.44%        0.54%
    Slew misses at SS               9            21
    Inputs without a buffer         1            0
+   Placed cells (with taps)        85,182       89,075
+   Standard cell area              12,348 um2   13,050 um2
+   Power, workload run             64.8 mW      65.3 mW
+   Clock skew, port registers      16.7 ps      10.9 ps
+   Clock slew at registers, TT     37.8 ps      31.8 ps
    ==============================  ===========  ===========

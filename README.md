@@ -11,8 +11,8 @@ SRAM macros.
 ![Layout of run route-8](doc/images/razgrad_uoc_layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit f78e99f. The last whole sign-off run
-(route-8, below) fails the electrical check, and the project's clock arrival check fails on
-three SRAM clock pins. What stays open is under Open items and in `signoff/pending`.
+(route-8, below) ended in SIGNOFF FAIL: 26 checks passed, electrical failed and the control
+mutants stayed open. The project's clock arrival check also fails on three SRAM clock pins. What stays open is under Open items and in `signoff/pending`.
 
 ## Targets and results
 
@@ -25,7 +25,7 @@ unless the row names another run. Runs are listed in `runs/runs.csv`.
 | Hold, FF and every corner | no negative slack | +5.8 ps worst (FF) | route-8, sign-off slack |
 | Fabric clock `hclk` | 400 MHz, asynchronous | met, both modes | route-8, sign-off slack |
 | Scan shift | 100 MHz, 32 chains | slack met in mode `shift`; 32 chains shift | route-8; `make scan-shift` |
-| Port budgets and skew at port registers | as the specification | budgets met; port skew 16.7 ps | route-6, sign-off sdc and clocks |
+| Port budgets and skew at port registers | as the specification | budgets met; port skew 10.9 ps | route-8, sign-off sdc and clocks |
 | Throughput, four-thread hit workload | at least 5 micro-ops per cycle | 6.0 | `+test=workload`, sign-off bench |
 | Lookup to queue write | at most 7 cycles | 7 | `+test=latency` |
 | Outline | 2:1, long edges north and south, 53% | 336.42 x 168.21 um, 53% set, 54.7% placed | `make layout-check` |
@@ -33,7 +33,7 @@ unless the row names another run. Runs are listed in `runs/runs.csv`.
 | SLVT share | at most 35% of cells | 2.2% | `make vt-share` |
 | Static IR drop | at most 3% per rail | 0.54% worst rail (fed over the block's M9 straps) | route-8, sign-off ir |
 | Cells | about 50,000 (ceiling 100,000) | 69,780 from synthesis | `make synth` |
-| DRC and LVS | no class beyond a stock block's | no marker beyond the stock ones; LVS clean | route-6 (DRC), route-8 (LVS) |
+| DRC and LVS | no class beyond a stock block's | no marker beyond the stock ones; LVS clean | route-8, sign-off drc and lvs |
 
 ## Test command
 
