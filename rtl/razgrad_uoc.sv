@@ -5,7 +5,7 @@
 module razgrad_uoc
   import uoc_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 12
 ) (
   input  logic                        clk,
   input  logic                        rst_n,

@@ -96,18 +96,35 @@ module uoc_ahb_slave (
   logic [2:0] access_index;
 
   assign in_flight = acknowledge_sync != request_toggle;
-  assign launch_update = !in_flight && update_pending;
+  assign launch_update = !in_flight && update_pending && !core_reset_sync;
   assign launch_read = !in_flight && !update_pending && (state == WAIT) && !read_launched && !core_reset_sync;
   assign read_done = (state == WAIT) && read_launched && !in_flight;
 
   // The payload resets to a CONTROL transfer of the defaults, because the core takes the
-  // toggle's return to zero as a new request when its acknowledge was left at one.
+  // toggle's return to zero as a new request when its acknowledge was left at one. A transfer
+  // in flight to a running core keeps its toggle and payload through reset, so the core never
+  // captures a payload that is changing. The defaults stay pending and follow once it is
+  // answered. While the core is in reset it captures nothing, and the reset then acts at once,
+  // which also gives the channel a defined state at power-up.
+  //
+  // Once the core is seen in reset, the toggle drops back to zero, the value that the core's
+  // acknowledge resets to. A transfer in flight is dropped that way (CONTROL goes again when
+  // the core leaves reset), so no transfer is in flight when the core comes out of reset and
+  // the fabric still sees it in reset, and a fabric reset in that window is harmless.
+  logic hold_transfer;
+
+  assign hold_transfer = in_flight && !core_reset_sync;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      if (!hold_transfer) begin
+        request_toggle <= 1'b0;
+        request_write <= 1'b1;
+        request_index <= 3'd0;
+        request_data <= CONTROL_DEFAULT;
+      end
+    end else if (core_reset_sync) begin
       request_toggle <= 1'b0;
-      request_write <= 1'b1;
-      request_index <= 3'd0;
-      request_data <= CONTROL_DEFAULT;
     end else if (launch_update) begin
       request_toggle <= !request_toggle;
       request_write <= 1'b1;

@@ -47,9 +47,11 @@ module uoc_fill_stage (
   end
 
   // Stage 2, north half
+  // Stage 2 loads only outside reset, because its valid bit clears in reset and the fields
+  // must keep their last valid value while it is low.
   uoc_clock_gate second_gate (
     .clk         (clk),
-    .enable      (first_valid),
+    .enable      (first_valid & rst_n),
     .test_enable (scan_en),
     .gated_clk   (second_clk)
   );

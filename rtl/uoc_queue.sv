@@ -6,7 +6,7 @@
 module uoc_queue
   import uoc_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 12
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
@@ -29,9 +29,14 @@ module uoc_queue
   localparam int ENTRIES = ROWS * COLUMNS;
   localparam int ROW_W = $clog2(ROWS);
 
+  // The read side sees every row that a row index can name. When ROWS is not a power of two,
+  // the rows past the last read as zero, so pointer states that reset never reaches still
+  // give a defined output.
+  localparam int VIEW_ENTRIES = (2 ** ROW_W) * COLUMNS;
+
   logic [4:0] head;
   logic [4:0] tail;
-  logic [UOP_W-1:0] entries [ENTRIES];
+  logic [UOP_W-1:0] entries [VIEW_ENTRIES];
 
   function automatic logic [4:0] wrap(input logic [5:0] position);
     return (position >= 6'(ENTRIES)) ? 5'(position - 6'(ENTRIES)) : position[4:0];
@@ -94,6 +99,10 @@ module uoc_queue
     end
 
     assign entries[entry] = value;
+  end
+
+  for (genvar entry = ENTRIES; entry < VIEW_ENTRIES; entry++) begin : unused_rows
+    assign entries[entry] = '0;
   end
 
   // The drain always takes min(queued, 6), so we form both outcomes here from registers,

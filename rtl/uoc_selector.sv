@@ -9,7 +9,7 @@
 module uoc_selector
   import uoc_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 12
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

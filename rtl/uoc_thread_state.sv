@@ -7,7 +7,7 @@
 module uoc_thread_state
   import uoc_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 12
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
