@@ -161,7 +161,7 @@ class PseudoLru:
 
 class UopCache:
 
-    def __init__(self, queue_depth=16, drain_policy=DRAIN_POLICY_STATED):
+    def __init__(self, queue_depth=12, drain_policy=DRAIN_POLICY_STATED):
         if not 12 <= queue_depth <= 24:
             raise ValueError("QUEUE_DEPTH must be 12 to 24")
         self.queue_depth = queue_depth

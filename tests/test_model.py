@@ -19,7 +19,7 @@ def line_of(thread, index):
     return 0x20000 * thread + 0x20 * index
 
 
-def loaded_cache(queue_depth=16, lines=64):
+def loaded_cache(queue_depth=12, lines=64):
     cache = UopCache(queue_depth=queue_depth)
     for thread in range(THREADS):
         for index in range(lines):
@@ -106,7 +106,7 @@ def test_first_request_after_flush_takes_seven_cycles():
 def test_request_with_flush_needs_ready():
     cache = loaded_cache()
     stall_output(cache)
-    cache.queue[0] = list(range(16))
+    cache.queue[0] = list(range(cache.queue_depth))
     for cycle in range(5):
         cache.step(request(0, line_of(0, cycle), ren_ready=False))
     assert cache.lkp_ready[0] is False
@@ -177,11 +177,12 @@ def test_second_pick_takes_one_line():
     assert record.bank_conflict is False
 
 
-def test_second_pick_waits_when_its_bank_is_taken():
-    cache = loaded_cache()
+@pytest.mark.parametrize("depth", (12, 16))
+def test_second_pick_waits_when_its_bank_is_taken(depth):
+    cache = loaded_cache(depth)
     stall_output(cache)
-    cache.queue[0] = list(range(9))
-    cache.queue[1] = list(range(10))
+    cache.queue[0] = list(range(depth - 7))
+    cache.queue[1] = list(range(depth - 6))
     cache.request_buffer[0] = [line_of(0, 0)]
     cache.request_buffer[1] = [line_of(1, 0)]
     record = cache.step(Inputs(ren_ready=False))
@@ -191,11 +192,13 @@ def test_second_pick_waits_when_its_bank_is_taken():
 
 # design review, finding 1
 
-def test_review_finding_1_threads_at_11_and_12_with_rename_stalled():
-    cache = loaded_cache()
+# at depth 16 the review's case of threads at 11 and 12, at depth 12 the same room at 7 and 8
+@pytest.mark.parametrize("depth", (12, 16))
+def test_review_finding_1_two_threads_with_room_for_one_line_and_rename_stalled(depth):
+    cache = loaded_cache(depth)
     stall_output(cache, thread=2)
-    cache.queue[0] = list(range(11))
-    cache.queue[1] = list(range(12))
+    cache.queue[0] = list(range(depth - 5))
+    cache.queue[1] = list(range(depth - 4))
     next_index = [0, 0]
     grants = {0: 0, 1: 0}
     for _ in range(30):
@@ -210,18 +213,19 @@ def test_review_finding_1_threads_at_11_and_12_with_rename_stalled():
                 next_index[thread] += 1
         for thread, _, _ in record.grants:
             grants[thread] += 1
-        assert cache.occupancy(0) <= 16 and cache.occupancy(1) <= 16
+        assert cache.occupancy(0) <= depth and cache.occupancy(1) <= depth
 
     # each gets exactly one line, and every granted micro-op is in its queue
     assert grants == {0: 1, 1: 1}
-    assert len(cache.queue[0]) == 15 and len(cache.queue[1]) == 16
+    assert len(cache.queue[0]) == depth - 1 and len(cache.queue[1]) == depth
 
 
-def test_review_finding_1_full_threads_use_no_pick():
-    cache = loaded_cache()
+@pytest.mark.parametrize("depth", (12, 16))
+def test_review_finding_1_full_threads_use_no_pick(depth):
+    cache = loaded_cache(depth)
     stall_output(cache)
-    cache.queue[0] = list(range(16))
-    cache.queue[1] = list(range(16))
+    cache.queue[0] = list(range(depth))
+    cache.queue[1] = list(range(depth))
     levels = Inputs(ren_ready=False)
     levels.lsu_l1_miss[2] = True
     levels.lsu_l1_miss[3] = True
@@ -306,7 +310,7 @@ def test_flush_at_every_offset_after_a_short_line_grant():
             record = probe.step(inputs)
             if cycle >= offset:
                 assert all(lookup.thread != 0 for lookup in record.queue_writes)
-            assert 0 <= probe.occupancy(0) <= 16
+            assert 0 <= probe.occupancy(0) <= probe.queue_depth
         assert probe.occupancy(0) == len(probe.queue[0])
 
 
@@ -392,11 +396,12 @@ def test_resume_in_the_miss_decision_cycle_still_halts():
 
 # redirect rank
 
-def test_flushed_thread_is_picked_ahead_of_a_resumed_thread_that_regains_room():
-    cache = loaded_cache()
+@pytest.mark.parametrize("depth", (12, 16))
+def test_flushed_thread_is_picked_ahead_of_a_resumed_thread_that_regains_room(depth):
+    cache = loaded_cache(depth)
     resumed, flushed = 0, 1
     older = [line_of(resumed, index) for index in range(40, 44)]
-    cache.queue[resumed] = [uop for line in older for uop in default_uops(line)][:13]
+    cache.queue[resumed] = [uop for line in older for uop in default_uops(line)][:depth - 3]
     cache.halt[resumed] = True
     stall_output(cache)
 
@@ -415,7 +420,7 @@ def test_flushed_thread_is_picked_ahead_of_a_resumed_thread_that_regains_room():
             inputs.lkp_valid[resumed] = True
             inputs.lkp_addr[resumed] = buffered[cycle - 1]
         if cycle == flush_cycle:
-            assert cache.occupancy(resumed) == 13 and cache.redirect[resumed] == REDIRECT_RESUME
+            assert cache.occupancy(resumed) == depth - 3 and cache.redirect[resumed] == REDIRECT_RESUME
             inputs.lkp_flush[flushed] = True
             inputs.lkp_valid[flushed] = True
             inputs.lkp_addr[flushed] = target
@@ -510,17 +515,20 @@ def test_tag_entry_holds_the_entry_offset_under_its_parity():
 
 # order after a miss
 
-def test_requests_behind_a_miss_do_not_run_ahead_of_it():
-    cache = UopCache()
+@pytest.mark.parametrize("depth", (12, 16))
+def test_requests_behind_a_miss_do_not_run_ahead_of_it(depth):
+    cache = UopCache(queue_depth=depth)
     program = [line_of(0, index) for index in range(9)]
-    older = [line_of(0, index) for index in range(60, 64)]
+    older = [line_of(0, index) for index in range(60, 60 + depth // 4)]
     for line in program[1:]:
         cache.install_line(line, 0)
     cache.queue[0] = [uop for line in older for uop in default_uops(line)]
     stall_output(cache)
 
-    # The full queue holds L0 to L3 in the buffer until rename runs in cycle 3. At the miss L1
-    # to L3 are in flight, L4 to L7 are buffered and L8 is refused.
+    # The full queue holds L0 in the buffer until rename runs in cycle 3. At the miss the lines
+    # behind L0 that fill the queue are in flight (L1 and L2 at depth 12, L1 to L3 at 16), the
+    # next four are buffered and the one after them is refused.
+    behind = depth // 4
     position = 0
     delivered = []
     granted = []
@@ -531,8 +539,8 @@ def test_requests_behind_a_miss_do_not_run_ahead_of_it():
         if cache.lkp_miss_valid[0]:
             assert cache.lkp_miss_addr[0] == program[0]
             in_flight = sorted(lookup.line for lookup in cache.c_stage + cache.d_stage + cache.x_stage)
-            assert in_flight == program[1:4]
-            assert cache.request_buffer[0] == program[4:8]
+            assert in_flight == program[1:behind]
+            assert cache.request_buffer[0] == program[behind:behind + 4]
             assert not ready
             inputs.bld_valid = True
             inputs.bld_thread = 0
@@ -558,9 +566,10 @@ def test_requests_behind_a_miss_do_not_run_ahead_of_it():
 
 # short lines and exact occupancy
 
-def test_short_line_with_a_parity_error_keeps_occupancy_exact():
-    cache = UopCache()
-    older = [line_of(0, index) for index in range(60, 63)]
+@pytest.mark.parametrize("depth", (12, 16))
+def test_short_line_with_a_parity_error_keeps_occupancy_exact(depth):
+    cache = UopCache(queue_depth=depth)
+    older = [line_of(0, index) for index in range(60, 60 + depth // 4 - 1)]
     short = line_of(0, 5)
     cache.install_line(short, 0, uops=default_uops(short, 1))
     cache.corrupt_uop(short, 0, 0)
@@ -575,13 +584,13 @@ def test_short_line_with_a_parity_error_keeps_occupancy_exact():
         if cache.lkp_miss_valid[0]:
             # the missed line holds its one slot until the squash at the end of this cycle
             assert cache.lkp_miss_addr[0] == short
-            assert cache.occupancy(0) == 13
+            assert cache.occupancy(0) == depth - 3
             inputs.bld_valid = True
             inputs.bld_thread = 0
             inputs.bld_addr = short
             inputs.bld_uops = default_uops(short, 1)
         if cycle == resume_cycle:
-            assert cache.occupancy(0) == 12 and len(cache.queue[0]) == 12
+            assert cache.occupancy(0) == depth - 4 and len(cache.queue[0]) == depth - 4
             inputs.lkp_resume[0] = True
         if cycle == resume_cycle + 1:
             inputs.lkp_valid[0] = True
@@ -595,9 +604,10 @@ def test_short_line_with_a_parity_error_keeps_occupancy_exact():
     assert cache.occupancy(0) == 0
 
 
-def test_short_line_squashed_by_an_older_miss_keeps_occupancy_exact():
-    cache = UopCache()
-    older = [line_of(0, index) for index in range(60, 62)]
+@pytest.mark.parametrize("depth", (12, 16))
+def test_short_line_squashed_by_an_older_miss_keeps_occupancy_exact(depth):
+    cache = UopCache(queue_depth=depth)
+    older = [line_of(0, index) for index in range(60, 60 + depth // 4 - 2)]
     missing, short = line_of(0, 4), line_of(0, 5)
     cache.install_line(short, 0, uops=default_uops(short, 1))
     cache.queue[0] = [uop for line in older for uop in default_uops(line)]
@@ -612,5 +622,5 @@ def test_short_line_squashed_by_an_older_miss_keeps_occupancy_exact():
             assert len(record.grants) == 2
         occupancy.append(cache.occupancy(0))
         check_exact_occupancy(cache, 0)
-    assert occupancy == [16, 16, 16, 13, 13, 8, 8, 8]
-    assert len(cache.queue[0]) == 8 and cache.halt[0]
+    assert occupancy == [depth, depth, depth, depth - 3, depth - 3, depth - 8, depth - 8, depth - 8]
+    assert len(cache.queue[0]) == depth - 8 and cache.halt[0]

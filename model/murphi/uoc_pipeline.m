@@ -2,6 +2,7 @@
 
 -- Sizes are scaled so that a line holds two micro-ops. A queue of four slots then takes two
 -- full lines, the fewest at which the cap on a pick matters, and a pick takes at most two.
+-- model.mk can replace the constants with the design's own, QUEUE_DEPTH 12 included.
 const
   THREADS: 2;
   BANKS: 2;
@@ -139,13 +140,13 @@ var
   s: state_t;
 
 -- Lines 1 and 2 start in one 32-byte window, as 0x1020 and 0x1032 would, so they share bank 1
--- and differ only in the entry offset.
+-- and differ only in the entry offset. Any later line starts in the next window.
 function line_bank(line: line_t): bank_t;
 begin
-  if line = 0 then return 0; else return 1; endif;
+  if line = 0 then return 0; elsif line <= 2 then return 1; else return (line - 1) % BANKS; endif;
 end;
 
--- Line 2 is built short, with one micro-op, and lines 0 and 1 together fill a queue.
+-- Line 2 is built short, with one micro-op.
 function line_count(line: line_t): count_t;
 begin
   if line = 2 then return 1; else return LINE_UOPS; endif;
