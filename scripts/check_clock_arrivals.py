@@ -57,14 +57,17 @@ def main():
     parser.add_argument("--clock", required=True, help="clock of the SRAMs")
     parser.add_argument("--period-ps", type=float, required=True, help="that clock's period")
     parser.add_argument("--macros", type=int, required=True, help="SRAM clock pins expected")
-    parser.add_argument("--lead-ps", type=float, nargs=2, required=True, metavar=("LEAST", "MOST"),
-                        help="how far the SRAM clock pins arrive ahead of the mean register arrival")
-    parser.add_argument("--fast-corner", help="corner whose faster tree shrinks the lead")
-    parser.add_argument("--fast-lead-ps", type=float, nargs=2, metavar=("LEAST", "MOST"),
-                        help="the lead's range at the fast corner")
+    parser.add_argument("--lead-ps", nargs=3, action="append", required=True, metavar=("CORNER", "LEAST", "MOST"),
+                        help="how far the SRAM clock pins may arrive ahead of the mean register arrival")
     arguments = parser.parse_args()
 
     failures = []
+    windows = {}
+    for corner, least, most in arguments.lead_ps:
+        try:
+            windows[corner] = (float(least), float(most))
+        except ValueError:
+            parser.error(f"--lead-ps {corner} {least} {most}: not a number")
     seen = set()
     register_rows = []
     macro_rows = []
@@ -91,9 +94,10 @@ def main():
         mean = statistics.fmean(registers[arguments.clock])
         if len(macros) != arguments.macros:
             failures.append(f"{corner}: {len(macros)} SRAM clock pins, expected {arguments.macros}")
-        least, most = arguments.lead_ps
-        if corner == arguments.fast_corner and arguments.fast_lead_ps:
-            least, most = arguments.fast_lead_ps
+        if corner not in windows:
+            failures.append(f"{corner}: no lead window")
+            continue
+        least, most = windows[corner]
         for clock, pin, arrival in sorted(macros, key=lambda macro: macro[1]):
             lead = mean - arrival
             good = clock == arguments.clock and least <= lead <= most
@@ -117,8 +121,8 @@ def main():
         for failure in failures[:20]:
             print(f"CLOCKS FAIL: {failure}")
         return 1
-    print(f"CLOCKS PASS: every SRAM clock pin {least:g} to {most:g} ps ahead at "
-          + ", ".join(sorted(seen)))
+    print("CLOCKS PASS: every SRAM clock pin within its window, "
+          + ", ".join(f"{corner} {windows[corner][0]:g} to {windows[corner][1]:g} ps" for corner in sorted(seen)))
     return 0
 
 
