@@ -104,9 +104,16 @@ $(CLOCK_DIR)/%.csv: FORCE
 	  laypnr -exit scripts/clock_arrivals.tcl > $(CLOCK_DIR)/$*.log 2>&1 \
 	  || { tail -n 20 $(CLOCK_DIR)/$*.log; exit 1; }
 
+# SRAM clock lead window at each corner, in ps, derived from route-11's SRAM pin slacks
+# (Specification, SRAM clock lead window)
+CLOCK_LEAD_SS ?= -31.1 149.5
+CLOCK_LEAD_TT ?= -4.9 161.6
+CLOCK_LEAD_FF ?= 11.6 166.7
+
 clock-arrivals: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(corner).csv)
 	$(PYTHON) scripts/check_clock_arrivals.py --arrivals $^ --corners $(CLOCK_CORNERS) \
-	  --clock clk --period-ps 1176 --macros 8 --lead-ps 30 50 --fast-corner FF --fast-lead-ps 15 50
+	  --clock clk --period-ps 1176 --macros 8 \
+	  $(foreach corner,$(CLOCK_CORNERS),--lead-ps $(corner) $(CLOCK_LEAD_$(corner)))
 
 .PHONY: FORCE
 FORCE:
