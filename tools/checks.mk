@@ -104,11 +104,11 @@ $(CLOCK_DIR)/%.csv: FORCE
 	  laypnr -exit scripts/clock_arrivals.tcl > $(CLOCK_DIR)/$*.log 2>&1 \
 	  || { tail -n 20 $(CLOCK_DIR)/$*.log; exit 1; }
 
-# SRAM clock lead window at each corner, in ps, derived from route-11's SRAM pin slacks
-# (Specification, SRAM clock lead window)
-CLOCK_LEAD_SS ?= -31.1 149.5
-CLOCK_LEAD_TT ?= -4.9 161.6
-CLOCK_LEAD_FF ?= 11.6 166.7
+# SRAM clock lead window at each corner, in ps, derived from the SRAM pin slacks of the
+# depth-12 layout (Specification, SRAM clock lead window)
+CLOCK_LEAD_SS ?= -37.3 152.3
+CLOCK_LEAD_TT ?= -5.9 159.5
+CLOCK_LEAD_FF ?= 12.8 163.6
 
 clock-arrivals: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(corner).csv)
 	$(PYTHON) scripts/check_clock_arrivals.py --arrivals $^ --corners $(CLOCK_CORNERS) \
