@@ -13,7 +13,7 @@ include tools/handoff.mk
 include tools/eco.mk
 include model/murphi/model.mk
 
-.PHONY: all test model-test bench early ci-flow signoff clean
+.PHONY: all test model-test bench early ci-flow signoff pin-table clean
 
 all: layout-place
 
@@ -37,22 +37,37 @@ early: layout-place
 # What CI runs after the bench: the flow through placement, its checks and equivalence
 ci-flow: layout-check eq-placed early
 
-# The whole sign-off from a clean checkout: synthesis, layout to GDS, the ECO of the late kit
-# update on that layout, the sign-off command at both levels and the project's own checks. The
+# The whole sign-off from a clean checkout: synthesis, layout to GDS and its hand-off views, the
+# sign-off command and the project's own checks, then the ECO of the late kit update on that
+# layout, its views, its sign-off run and its checks. The views are built before each sign-off run,
+# which compares them with the committed ones, and read back after it, against its timing. The
 # command's verdicts are in build/signoff/razgrad_uoc/report.json and
 # build/signoff/razgrad_uoc_eco/report.json. SIGNOFF_FLAGS=--record writes the runs' figures to
-# runs/signoff.csv. The second run starts only when the first has ended, because each needs
-# most of the machine's memory.
+# runs/signoff.csv, and --release applies the release bars. The second run starts only when the
+# first has ended, because each needs most of the machine's memory.
 SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) synth
 	$(MAKE) layout-handoff
+	$(MAKE) handoff-views
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS); status=$$?; \
+	  $(MAKE) handoff-check || status=1; \
+	  $(MAKE) layout-check || status=1; \
 	  $(MAKE) checks || status=1; \
 	  $(MAKE) eco-check || status=1; \
+	  $(MAKE) eco-handoff-views || status=1; \
 	  $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) eco-handoff-check || status=1; \
 	  $(MAKE) eco-checks || status=1; exit $$status
+
+# Pin list of the routed block for the integration notes. Both files are committed; run this
+# after the outline or the pins change. The ECO keeps every pin where it was.
+PIN_DEF ?= build/layout/final/6_final.def
+
+pin-table:
+	$(PYTHON) scripts/pin_table.py $(PIN_DEF) --csv doc/razgrad_uoc_pins.csv --rst doc/pins.rst \
+	  --source "make pin-table"
 
 clean:
 	rm -rf build/*

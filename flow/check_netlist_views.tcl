@@ -1,7 +1,8 @@
-# Read-back of the netlist, parasitics and constraints at the slow corner
+# Worst setup and hold of the hand-off netlist with its parasitics and constraints at one corner
 
 set design razgrad_uoc
 set views $::env(CHECK_DIR)
+set corner $::env(CHECK_CORNER)
 
 foreach lib $::env(CHECK_LIBS) {
   read_liberty $lib
@@ -11,7 +12,7 @@ link_design $design
 
 # Every net with a load must find its parasitics in the file. Outputs that drive nothing (the
 # carry of some adders, the unused bits of a tag row) have no wire and are passed over.
-read_spef $views/${design}_SS.spef
+read_spef $views/${design}_$corner.spef
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set report [sta::redirect_string_end]
@@ -29,13 +30,15 @@ foreach line [split $report "\n"] {
 }
 puts "$missing loaded nets without parasitics"
 if {$missing} {
-  error "[file tail $views]/${design}_SS.spef misses $missing loaded nets"
+  error "${design}_$corner.spef misses $missing loaded nets"
 }
 
-read_sdc $views/$design.sdc
+read_sdc $views/${design}_func.sdc
 check_setup -verbose
 
-report_tns
-report_wns
+set file [open $::env(CHECK_RESULT) w]
+puts $file "setup_ps\t[sta::format_time [sta::worst_slack_cmd max] 3]"
+puts $file "hold_ps\t[sta::format_time [sta::worst_slack_cmd min] 3]"
+close $file
 report_worst_slack -max
 report_worst_slack -min

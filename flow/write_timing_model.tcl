@@ -18,5 +18,4 @@ set ::SIGNOFF_MODE func
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ${design}_$corner -cell_name $design \
-  $::env(VIEWS_DIR)/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(VIEWS_OUT)

@@ -73,3 +73,73 @@ scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "scan_en holds both internal resets inactive in shift mode, so neither reset reaches a chain"
+
+# Hand-off views, committed for chip integration and compared with those that 'make handoff' builds
+[[rebuilt]]
+committed = "views/frozen/razgrad_uoc.lef"
+built = "build/handoff/razgrad_uoc/razgrad_uoc.lef"
+
+[[rebuilt]]
+committed = "views/frozen/razgrad_uoc_*.lib"
+built = "build/handoff/razgrad_uoc/razgrad_uoc_*.lib"
+
+# Faults of the project's own checks
+# Each build damages one built file of the copy (tests/faults/damage.py), and the command is the
+# check that must catch it. The checks read what is built and remake nothing.
+[[fault]]
+name = "port_on_wrong_edge"
+build = "python3 tests/faults/damage.py move-pin --def build/layout/results/asap7/razgrad_uoc/base/3_5_place_dp.def --pin ren_valid[0]"
+command = "make layout-check -o layout-place"
+says = "MISS  pin sides"
+needs = ["build/layout/results/asap7/razgrad_uoc/base/3_5_place_dp.def"]
+
+[[fault]]
+name = "late_sram_clock"
+build = "python3 tests/faults/damage.py swap-driver --def build/layout/final/6_final.def --sink 'g_bank[1].u_bank.tag_array.macro/clk' --master HB4xp67_ASAP7_75t_R"
+command = "make clock-arrivals CLOCK_SPEF_FILE=build/handoff/razgrad_uoc/razgrad_uoc_SS.spef"
+says = "CLOCKS FAIL: SS: g_bank[1].u_bank.tag_array.macro/clk"
+needs = ["build/layout/final/6_final.def", "build/handoff/razgrad_uoc/razgrad_uoc_SS.spef"]
+
+[[fault]]
+name = "scan_input_open"
+build = "python3 tests/faults/damage.py disconnect --def build/layout/final/6_final.def --master SDFHx1_ASAP7_75t_L --pin SI"
+command = "make scan-shift"
+says = "SCAN FAIL"
+needs = ["build/layout/final/6_final.def"]
+
+[[fault]]
+name = "rvt_cells_as_slvt"
+build = "python3 tests/faults/damage.py swap-flavour --def build/layout/final/6_final.def"
+command = "make vt-share"
+says = "VT FAIL: SLVT share"
+needs = ["build/layout/final/6_final.def"]
+
+[[fault]]
+name = "abstract_pin_on_other_layer"
+build = "python3 tests/faults/damage.py pin-layer --lef build/handoff/razgrad_uoc/razgrad_uoc.lef --pin lkp_valid[0] --layer M9"
+command = "make handoff-check-abstract"
+says = "VIEWS FAIL: pin lkp_valid[0] is on M9"
+needs = ["build/layout/final/6_final.def"]
+
+[[fault]]
+name = "gds_shape_off_outline"
+build = "python3 tests/faults/damage.py stray-shape --gds build/handoff/razgrad_uoc/razgrad_uoc.gds"
+command = "make handoff-check-gds"
+says = "leaves the outline"
+needs = ["build/handoff/razgrad_uoc/razgrad_uoc.gds"]
+
+[[fault]]
+name = "fast_model_with_slow_figures"
+build = "python3 tests/faults/damage.py other-corner --lib build/handoff/razgrad_uoc/razgrad_uoc_FF.lib --source build/handoff/razgrad_uoc/razgrad_uoc_SS.lib"
+command = "make handoff-check-models CHECK_CORNERS=FF HANDOFF_FLAT_NETLIST=build/handoff/razgrad_uoc/razgrad_uoc.v HANDOFF_FLAT_SPEF=build/handoff/razgrad_uoc/razgrad_uoc_%.spef"
+says = "VIEWS FAIL: FF"
+needs = ["build/handoff/razgrad_uoc/razgrad_uoc_FF.lib", "build/handoff/razgrad_uoc/razgrad_uoc_SS.lib",
+         "build/handoff/razgrad_uoc/razgrad_uoc.v", "build/handoff/razgrad_uoc/razgrad_uoc_FF.spef"]
+
+[[fault]]
+name = "parasitics_of_a_net_missing"
+build = "python3 tests/faults/damage.py drop-net --spef build/handoff/razgrad_uoc/razgrad_uoc_FF.spef"
+command = "make handoff-check-netlist-views"
+says = "VIEWS FAIL: netlist, parasitics or constraints unread"
+needs = ["build/handoff/razgrad_uoc/razgrad_uoc.v", "build/handoff/razgrad_uoc/razgrad_uoc_func.sdc",
+         "build/handoff/razgrad_uoc/razgrad_uoc_SS.spef", "build/handoff/razgrad_uoc/razgrad_uoc_FF.spef"]

@@ -101,3 +101,80 @@ scheme = "other"
 from = ["rst_n", "hresetn"]
 modes = ["shift"]
 reason = "scan_en holds both internal resets inactive in shift mode, so neither reset reaches a chain"
+
+# Hand-off views of the ECO build, committed for chip integration and compared with those that
+# 'make eco-handoff' builds
+[[rebuilt]]
+committed = "views/eco/razgrad_uoc.lef"
+built = "$eco/handoff/razgrad_uoc/razgrad_uoc.lef"
+
+[[rebuilt]]
+committed = "views/eco/razgrad_uoc_*.lib"
+built = "$eco/handoff/razgrad_uoc/razgrad_uoc_*.lib"
+
+# Faults of the project's own checks on the ECO build
+# Each build damages one built file of the copy (tests/faults/damage.py), and the command is the
+# check that must catch it. The floorplan check belongs to the frozen build, whose floorplan the
+# ECO keeps.
+[[fault]]
+name = "eco_change_not_reported"
+build = "python3 tests/faults/damage.py drop-row --file build/eco/final/eco_changes.tsv --line 1"
+command = "make eco-check -o eco-layout"
+says = "and is not in the report"
+needs = ["build/layout/final/6_final.def", "build/eco/final/6_final.def", "build/eco/final/eco_changes.tsv"]
+
+[[fault]]
+name = "eco_late_sram_clock"
+build = "python3 tests/faults/damage.py swap-driver --def build/eco/final/6_final.def --sink 'g_bank[1].u_bank.tag_array.macro/clk' --master HB4xp67_ASAP7_75t_R"
+command = "make clock-arrivals ASAP7_DIR=build/eco/kit/asap7 FINAL_DEF=build/eco/final/6_final.def CHECKS_DIR=build/eco/checks CLOCK_SPEF_FILE=build/eco/handoff/razgrad_uoc/razgrad_uoc_SS.spef"
+says = "CLOCKS FAIL: SS: g_bank[1].u_bank.tag_array.macro/clk"
+needs = ["build/eco/kit/asap7/lib/NLDM/*", "build/eco/kit/asap7/lef/*",
+         "build/eco/final/6_final.def", "build/eco/handoff/razgrad_uoc/razgrad_uoc_SS.spef"]
+
+[[fault]]
+name = "eco_scan_input_open"
+build = "python3 tests/faults/damage.py disconnect --def build/eco/final/6_final.def --master SDFHx1_ASAP7_75t_L --pin SI"
+command = "make scan-shift ASAP7_DIR=build/eco/kit/asap7 FINAL_DEF=build/eco/final/6_final.def CHECKS_DIR=build/eco/checks"
+says = "SCAN FAIL"
+needs = ["build/eco/kit/asap7/lib/NLDM/*", "build/eco/kit/asap7/lef/*",
+         "build/eco/final/6_final.def"]
+
+[[fault]]
+name = "eco_rvt_cells_as_slvt"
+build = "python3 tests/faults/damage.py swap-flavour --def build/eco/final/6_final.def"
+command = "make vt-share ASAP7_DIR=build/eco/kit/asap7 FINAL_DEF=build/eco/final/6_final.def"
+says = "VT FAIL: SLVT share"
+needs = ["build/eco/kit/asap7/lib/NLDM/*", "build/eco/kit/asap7/lef/*",
+         "build/eco/final/6_final.def"]
+
+[[fault]]
+name = "eco_abstract_pin_on_other_layer"
+build = "python3 tests/faults/damage.py pin-layer --lef build/eco/handoff/razgrad_uoc/razgrad_uoc.lef --pin lkp_valid[0] --layer M9"
+command = "make eco-handoff-check-abstract"
+says = "VIEWS FAIL: pin lkp_valid[0] is on M9"
+needs = ["build/eco/final/6_final.def"]
+
+[[fault]]
+name = "eco_gds_shape_off_outline"
+build = "python3 tests/faults/damage.py stray-shape --gds build/eco/handoff/razgrad_uoc/razgrad_uoc.gds"
+command = "make eco-handoff-check-gds"
+says = "leaves the outline"
+needs = ["build/eco/handoff/razgrad_uoc/razgrad_uoc.gds"]
+
+[[fault]]
+name = "eco_fast_model_with_slow_figures"
+build = "python3 tests/faults/damage.py other-corner --lib build/eco/handoff/razgrad_uoc/razgrad_uoc_FF.lib --source build/eco/handoff/razgrad_uoc/razgrad_uoc_SS.lib"
+command = "make eco-handoff-check-models CHECK_CORNERS=FF HANDOFF_FLAT_NETLIST=build/eco/handoff/razgrad_uoc/razgrad_uoc.v HANDOFF_FLAT_SPEF=build/eco/handoff/razgrad_uoc/razgrad_uoc_%.spef"
+says = "VIEWS FAIL: FF"
+needs = ["build/eco/kit/asap7/lib/NLDM/*", "build/eco/kit/asap7/lef/*",
+         "build/eco/handoff/razgrad_uoc/razgrad_uoc_FF.lib", "build/eco/handoff/razgrad_uoc/razgrad_uoc_SS.lib",
+         "build/eco/handoff/razgrad_uoc/razgrad_uoc.v", "build/eco/handoff/razgrad_uoc/razgrad_uoc_FF.spef"]
+
+[[fault]]
+name = "eco_parasitics_of_a_net_missing"
+build = "python3 tests/faults/damage.py drop-net --spef build/eco/handoff/razgrad_uoc/razgrad_uoc_FF.spef"
+command = "make eco-handoff-check-netlist-views"
+says = "VIEWS FAIL: netlist, parasitics or constraints unread"
+needs = ["build/eco/kit/asap7/lib/NLDM/*", "build/eco/kit/asap7/lef/*",
+         "build/eco/handoff/razgrad_uoc/razgrad_uoc.v", "build/eco/handoff/razgrad_uoc/razgrad_uoc_func.sdc",
+         "build/eco/handoff/razgrad_uoc/razgrad_uoc_SS.spef", "build/eco/handoff/razgrad_uoc/razgrad_uoc_FF.spef"]
