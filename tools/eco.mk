@@ -54,18 +54,32 @@ eco-check: eco-layout
 	$(PYTHON) eco/check_changes.py --frozen $(ECO_FROZEN_DEF) --eco $(eco_final)/6_final.def \
 	  --changes $(eco_final)/eco_changes.tsv --banned $(eco_kit)/banned_cells.txt
 
-# Hand-off views of the ECO build, as for the frozen one but from the updated kit's copy
+# Hand-off views of the ECO build, as for the frozen one but from the updated kit's copy, whose
+# extraction rules the ECO's sign-off configuration gives every corner. Paths stay relative, so
+# that a copy of the project and its build writes into its own folder.
+ECO_SIGNOFF_DIR ?= build/signoff/razgrad_uoc_eco
+
 eco_handoff := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
-  ASAP7_DIR=$(eco_kit) HANDOFF_DB=$(eco_results)/6_final.odb HANDOFF_GDS=$(eco_final)/6_final.gds \
-  HANDOFF_DIR=$(eco_work)/handoff/razgrad_uoc HANDOFF_WORK=$(eco_work)/handoff_work
+  ASAP7_DIR=$(ECO_WORK)/kit/asap7 HANDOFF_DB=$(ECO_WORK)/results/asap7/razgrad_uoc/eco/6_final.odb \
+  HANDOFF_GDS=$(ECO_WORK)/final/6_final.gds HANDOFF_DEF=$(ECO_WORK)/final/6_final.def \
+  HANDOFF_DIR=$(ECO_WORK)/handoff/razgrad_uoc HANDOFF_WORK=$(ECO_WORK)/handoff_work \
+  HANDOFF_SIGNOFF=$(ECO_SIGNOFF_DIR) HANDOFF_COMMITTED=views/eco HANDOFF_TARGET=eco-handoff \
+  $(foreach corner,SS TT FF,HANDOFF_RULES_$(corner)=$(ECO_WORK)/kit/asap7/rcx_patterns.rules)
+
+eco_handoff_targets := eco-handoff-views eco-handoff-check eco-views \
+  $(addprefix eco-handoff-check-,abstract gds models netlist netlist-views)
+
+.PHONY: $(eco_handoff_targets)
 
 eco-handoff: eco-layout
 	$(eco_handoff) handoff
 
+# The same without the ECO's own prerequisites, for a layout that is already built
+$(eco_handoff_targets):
+	$(eco_handoff) $(patsubst eco-%,%,$@)
+
 # Project checks on the ECO layout: scan shift, SLVT share and clock arrivals, the last with the
 # parasitics of the ECO's sign-off run
-ECO_SIGNOFF_DIR ?= build/signoff/razgrad_uoc_eco
-
 eco-checks: eco-layout
 	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) scan-shift vt-share clock-arrivals \
 	  ASAP7_DIR=$(eco_kit) FINAL_DEF=$(eco_final)/6_final.def CHECKS_DIR=$(eco_work)/checks \
