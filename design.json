@@ -59,13 +59,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=stall_full",
+      "+test=stall_full,short_return",
       "+test=flush_offsets",
       "+test=miss_resume,miss_order",
       "+test=builds,entry_offset",
-      "+test=reset_core",
-      "+test=reset_fabric",
-      "+test=parity,short_parity +sram_fault",
+      "+test=reset_core,reset_control",
+      "+test=reset_fabric,fabric_offsets",
+      "+test=parity,short_parity,fault_slots +sram_fault",
       "+test=latency,redirect_rank",
       "+test=ahb",
       "+test=random",

@@ -12,8 +12,9 @@ module fakeram7_64x256 (
 
   // Test hook, off unless the run gives +sram_fault. An entry whose tag equals the marker is
   // stored with a wrong parity bit 42, so a lookup that matches it fails the tag parity check.
-  // The bit is forced rather than flipped because every build rewrites the other entries of
-  // the row as read.
+  // An entry whose tag has the marker's bits 34:8 and bit 7 set is stored with entry bit [5:0] of
+  // its tag forced to tag bit 6, which corrupts a count or offset bit. Bits are forced rather
+  // than flipped because every build rewrites the other entries of the row as read.
   localparam logic [34:0] FAULT_TAG = 35'h5_FA17_0B0E;
   bit fault_hook;
   initial fault_hook = $test$plusargs("sram_fault");
@@ -23,6 +24,8 @@ module fakeram7_64x256 (
     for (int w = 0; w < 4; w++)
       if (row[64*w +: 35] == FAULT_TAG)
         with_fault[64*w + 42] = ~^{row[64*w + 43 +: 5], row[64*w +: 38]};
+      else if (row[64*w + 8 +: 27] == FAULT_TAG[34:8] && row[64*w + 7])
+        with_fault[64*w + int'(row[64*w +: 6])] = row[64*w + 6];
   endfunction
 
   always_ff @(posedge clk) begin
