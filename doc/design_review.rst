@@ -2,13 +2,12 @@
 Razgrad-UOC design review
 =========================
 
-The architecture plan was reviewed against the requirements before any
-design work, by reviewers who had no part in it. Each finding below comes
-with the case that failed, its severity and the fix now in the Razgrad-UOC
-specification, and names the testbench run or flow run that covers it,
-with its result. The testbench runs passed in the sign-off command's bench
-check at the RTL freeze (commit f78e99f) and in the whole sign-off runs
-route-6 and route-8.
+The architecture plan was read against the requirements before any design
+work. Each finding below gives the case that failed, its severity and the fix
+now in the Razgrad-UOC specification, and names the testbench run or flow run
+that covers it, with its result. The testbench runs passed in the sign-off
+command's bench check at the RTL freeze (commit f78e99f) and in the whole
+sign-off runs route-6 and route-8.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +195,133 @@ from it.
      - ``+test=redirect_rank``: failed at the freeze (flushed in cycle 77, at
        rename in cycle 86 against 85), passes after the fix; the Murphi
        pipeline model's redirect check
+
+Review of the landed design
+===========================
+
+The landed RTL, testbench, specification, constraints, flow scripts and run
+records were read against the requirements and the plan at the commit that
+the README named for route-11 and eco-2. Nothing was simulated or run for
+the reading itself. It gave eleven more cases, and each was then turned into
+a testbench run, a unit test or a flow run, run on the design as it stood,
+and fixed where it held. The RTL fixes are in commit 99a323f and the tests in
+commit 4402a6a and after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - ``QUEUE_DEPTH`` had been set by what the equivalence job could prove.
+       Depth 12 comes nearest the planned size and keeps 5.45 micro-ops per
+       cycle, but its netlist gave no verdict against the RTL, so the design
+       had gone back to 16. The queue's pointers have states at or above the
+       entry count in which the RTL read outside its entry array, a value
+       that a proof from free registers can't know.
+     - serious
+     - The queue's read side covers every row that its index can name, and
+       rows past the last read as zero. The depth is 12.
+     - equivalence of the synthesized netlist at depth 12: EQUIVALENT in
+       36 s (inconclusive with 17,476 points undecided before the fix);
+       the bench, coverage and mutants at 12; both builds signed off at 12
+   * - 17
+     - Fill stage 2 loaded in the cycle the core reset asserted, so the
+       fill fields changed while ``fill_out_valid`` was low. The bench's fill
+       image copied the RTL and stopped comparing in reset.
+     - serious
+     - Stage 2 loads only outside reset. The bench compares the fields with
+       the last valid value through and after every reset.
+     - ``+test=reset_core`` with a fill in the cycle before each core reset:
+       failed before the fix ("cycle 356: fill_out data, address or ECC
+       differ from the last valid value"), passes after it
+   * - 18
+     - A fabric reset with a configuration or counter transfer in flight
+       returned the toggle to 0 and changed the payload on the same edge,
+       while the core could still be capturing the old payload.
+     - serious
+     - A transfer in flight to a running core keeps its toggle and payload
+       through the reset, and the defaults follow once it is answered. While
+       the fabric side sees the core in reset it drops the toggle to the
+       core's reset value and launches nothing.
+     - ``+test=fabric_offsets``, ``hresetn`` at 32 offsets after a launch:
+       passes at the ports before and after the fix, because a zero-delay
+       simulation can't show a mix of bits. A payload-stability assertion in
+       a scratch copy of the slave fired in all 32 cases before the fix and
+       stayed quiet after it. The crossings check passes.
+   * - 19
+     - No run observed the core's CONTROL defaults after a core reset, so a
+       core copy that kept its old value through reset would pass.
+     - serious
+     - A run disables thread 0 and the counters before the core reset and
+       keeps thread 0 requesting through the release.
+     - ``+test=reset_control``: passes. A reset value of 0x3F in a scratch
+       copy fails it ("CYCLES reads 0 after the resend"), and a core copy
+       kept through reset fails it too.
+   * - 20
+     - The interface counted four slots for every line in flight until its
+       write, while the RTL and the bench give a short line's unused slots
+       back in D, two cycles earlier.
+     - serious
+     - The interface states the return at the end of *g* + 3 for a line
+       granted in *g*, with an example at depth 12.
+     - ``+test=short_return``: the next grant in *g* + 4 (the old text gave
+       *g* + 6): passes. Holding the slots until the write fails it.
+   * - 21
+     - Parity faults were injected only in bit 0 of micro-op 0 and in tag bit
+       42.
+     - minor
+     - The fault hook chooses the slot and the bit.
+     - ``+test=fault_slots``: bad micro-ops in slots 1 to 3, a bad unused
+       slot that must hit, and flipped count and offset bits of a tag entry:
+       passes. Checking slot 0 only, checking unused slots, or forcing the
+       tag parity good fails it.
+   * - 22
+     - Resets changed only 10 ps after a clock edge, and the build in the
+       first cycle after a core reset came with 80% probability.
+     - minor
+     - Every core reset falls at a random point inside a cycle, with
+       ``lkp_ready`` and ``bld_ready`` checked 1 ps later, and a build is
+       always presented in the first ready cycle after it.
+     - the reset runs: pass. Dropping the reset gate on ``lkp_ready`` fails
+       them ("not low 1 ps after rst_n fell").
+   * - 23
+     - The specification said that the Python model gives the bench its
+       expected streams, but the bench uses its own model and nothing
+       compared the two.
+     - minor
+     - A unit test replays a recorded bench run in the reference model. It
+       found a fault in the reference model, which left a flushed thread out
+       of the drain's choice, and the model now follows the specification.
+       The specification describes the two models as they are.
+     - ``tests/test_bench_model.py``: failed at cycle 319 before the model
+       fix, passes after it
+   * - 24
+     - The specification held the block's static drop to the whole 3% and
+       left the top level's drop to the core's own share, while the drops of
+       the levels add.
+     - minor
+     - The block takes 1% (``ir_drop_pct``), and the core's grid and the
+       levels above it take 2%. The specification and the integration notes
+       say so.
+     - sign-off ir at both builds, against 1%
+   * - 25
+     - The SRAM clock lead passed its 30 to 50 ps window by 0.6 to 0.8 ps at
+       TT, and nothing said what the window protected.
+     - minor
+     - Each corner's window is derived from the slacks at the SRAM pins
+       (input hold and read setup below, input setup and read hold above),
+       in the specification, section SRAM clock lead window.
+     - the clock arrival check at every corner: route-12's leads keep 8.6 ps
+       or more inside the derived windows (35.1 ps at TT)
+   * - 26
+     - The records of the signed-off runs showed no timing paths.
+     - minor
+     - Each record of a whole run carries the worst setup path of each group
+       at SS, the worst hold path at FF and the congestion summary, written
+       by ``scripts/timing_excerpts.py``.
+     - the records of the closing runs

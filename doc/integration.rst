@@ -5,215 +5,298 @@ Razgrad-UOC integration notes
 Razgrad-UOC is one flat hard block, ``razgrad_uoc``, placed once in each of
 the 64 cores of the server processor. Every copy is identical and has no
 per-core strap or setting. These notes cover what the core's top level needs
-to place, connect and time it. The ports, protocols and registers are in the
-Razgrad-UOC interface specification.
+to place, connect and time it. The ports, protocols and registers are defined
+in the Razgrad-UOC interface specification, and this document repeats only
+what the top level acts on.
+
+Two builds are handed over. The frozen build is the signed-off layout of the
+frozen RTL in the installed kit. The ECO build is the same layout after the
+late kit update, taken by an ECO that changes cells and their local wiring
+only. Chip integration takes the ECO build, because the updated kit is the
+one that the chip signs off in. Both builds have the same outline, pins,
+macros, power grid and clock tree, so a top level floorplanned on one takes
+the other unchanged.
+
+=======  ====================  =========================  ==========================
+Build    Made by               Sign-off configuration     Views
+=======  ====================  =========================  ==========================
+frozen   ``make signoff``,     ``signoff/razgrad_uoc``    ``make handoff``,
+         first half                                       ``build/handoff/razgrad_uoc``
+ECO      ``make signoff``,     ``signoff/razgrad_uoc_``   ``make eco-handoff``,
+         second half           ``eco``                    ``build/eco/handoff/razgrad_uoc``
+=======  ====================  =========================  ==========================
+
+The README gives each build's sign-off result and the run that made it.
+
+Pins and floorplan
+==================
+
+The block is a 2:1 rectangle of 333.18 by 166.59 um, with the long edges
+north and south. The outline follows from 53% utilization of the frozen
+netlist at ``QUEUE_DEPTH`` 12 and is given in the LEF. Pins on the west and
+east edges are on M4 and M6, and pins on the north and south edges on M5 and
+M7. Signal routing inside the block uses M2 to M7, and M8 and M9 carry power
+only.
+
+The table below gives each port's edge, layers and span along the edge. Every
+pin with its layer, position and order along its edge is in
+``doc/razgrad_uoc_pins.csv``. Both files are written by ``make pin-table``
+from the frozen build's routed DEF, and the ECO keeps every pin where it was.
+
+.. include:: pins.rst
+
+The fill bus windows on the south and north edges line up at 117.8 to
+157.4 um, so the bus runs straight through the core from the L2 below to the
+fetch unit above. ``fill_in`` bit *i* and ``fill_out`` bit *i* sit at the
+same x position.
 
 Clocks
 ======
 
-============  ========  =================  ========================================
-Clock         Period    Uncertainty        Relation
+============  ========  ===============  ========================================
+Clock         Period    Uncertainty      Relation
                         (setup, hold)
-============  ========  =================  ========================================
-``clk``       1,176 ps  35 ps, 8 ps        core clock, a quarter of the 3.4 GHz
-                                           memory clock
-``hclk``      2,500 ps  75 ps, 8 ps        fabric clock, asynchronous to ``clk``
-both, shift   10 ns     as above           ``scan_en`` = 1
-============  ========  =================  ========================================
+============  ========  ===============  ========================================
+``clk``       1,176 ps  35 ps, 8 ps      core clock, 850 MHz
+``hclk``      2,500 ps  75 ps, 8 ps      fabric clock, asynchronous to ``clk``
+both, shift   10 ns     as above         ``scan_en`` = 1
+============  ========  ===============  ========================================
 
-The external delay of every port is in the interface specification, section
-Ports. Each port is timed to its own clock pin. The paths between the two
-clocks are internal and constrained with a maximum delay of one core period,
-so the top level needs no exception between ``clk`` and ``hclk`` for this
-block. Timing is signed off at SS, 0.63 V, 100 C with 5% OCV, and hold also
-at FF.
+Timing is signed off at SS (0.63 V, 100 C), TT and FF, with 5% on-chip
+variation on every cell and net and 10% on the SRAM macros. The paths between
+the two clocks are internal and held to one core period, so the top level
+needs no exception between ``clk`` and ``hclk`` for this block.
+
+The block's clock insertion delay, from the clock port to the register clock
+pins, late arrival with the 5% derate, is as follows on the frozen build
+(route-12, project clock arrival check on the sign-off parasitics).
+
+==========  ========  ========================  ====================
+Clock       Corner    Registers, min to max     Registers, mean
+==========  ========  ========================  ====================
+``clk``     SS        331.6 to 367.9 ps         347.2 ps
+``clk``     TT        246.8 to 276.9 ps         259.2 ps
+``clk``     FF        199.1 to 225.1 ps         209.8 ps
+``hclk``    SS        64.4 to 66.0 ps           65.5 ps
+``hclk``    TT        47.1 to 48.6 ps           48.1 ps
+``hclk``    FF        37.6 to 39.0 ps           38.5 ps
+==========  ========  ========================  ====================
+
+The top level balances its ``clk`` tree to the mean, which the Liberty
+models carry as the clock tree path of each corner. The port budgets count
+from the mean register arrival, so a top-level register clocked at the
+block's clock pin plus the mean insertion delay sees the budgets as written.
+The ECO moved no clock buffer and changed no clock net.
+
+Port budgets
+============
+
+Each port's budget is the external delay that the neighbouring block takes
+out of the cycle, as the interface specification gives it in section Ports.
+In short:
+
+==========================================  ==========  ===========  ============
+Ports                                       Clock       Input (ps)   Output (ps)
+==========================================  ==========  ===========  ============
+``lkp_*`` (branch predictor, west)          ``clk``     470          590
+``bld_*`` (decoders, north)                 ``clk``     530          590
+``ren_*`` (rename, east)                    ``clk``     640          590
+``lsu_*`` (load-store unit, east)           ``clk``     640
+``fill_in_*``, ``fill_out_*`` (L2 fill)     ``clk``     470          470
+AHB-Lite (west)                             ``hclk``    1,250        1,250
+``scan_*``, shift mode                      both        4,000        4,000
+==========================================  ==========  ===========  ============
+
+Every input is driven by a ``BUFx4`` in sign-off and every output carries
+5 fF. Every port has its own buffer inside the block.
 
 Resets
 ======
 
 ``rst_n`` (core) and ``hresetn`` (fabric) are active low, asserted
-asynchronously and released through a synchronizer inside the block. They
-can be asserted and released in any order, and either can be used alone.
+asynchronously and released through a two-flop synchronizer in their own
+domain. They can be asserted and released in any order, and either can be
+used alone.
 
 * Both clocks must run while either reset is asserted.
-* ``rst_n`` must stay low for at least 10 ns so that the fabric side sees it.
-* The block's logic leaves reset two clock edges after the reset input rises,
-  and ``lkp_ready`` and ``bld_ready`` rise one cycle later. The AHB master
-  may start a transfer in the first ``hclk`` cycle after the fabric logic
-  leaves reset.
-
-What each reset does alone is in the interface specification, section
-Resets.
-
-Pins and floorplan
-==================
-
-The block is a 2:1 rectangle of 337.50 by 168.75 um, with the long edges
-north and south. The outline follows from 53% utilization on the depth-16
-netlist and is given in the LEF.
-
-=====  ===============================================================
-Edge   Ports
-=====  ===============================================================
-west   ``lkp_*`` (branch predictor), AHB-Lite, clocks, resets, scan
-north  ``bld_*`` (decoders), ``fill_out_*`` in a window at the centre
-east   ``ren_*`` (rename), ``lsu_*`` (load-store unit)
-south  ``fill_in_*`` in a window at the centre
-=====  ===============================================================
-
-The fill bus windows on the south and north edges line up, so the bus runs
-straight through the core from the L2 below to the fetch unit above. Signal
-routing uses M1 to M7. M8 and M9 are left to power.
-
-Macros
-======
-
-====================  =====  ============  =============================
-Macro                 Count  Size (um)     Use
-====================  =====  ============  =============================
-``fakeram7_256x256``  4      33.25 x 84.0  data array of one bank
-``fakeram7_64x256``   4      33.25 x 46.8  tag array of one bank
-====================  =====  ============  =============================
-
-All eight sit inside the block and need nothing from the top level. For IR
-analysis each data macro counts 3 mW and each tag macro 1.5 mW, active every
-cycle.
-
-Power
-=====
-
-The supply pins are the block's M9 straps, ``VDD`` and ``VSS``, and the top
-level connects its own M9 grid to them. Static IR drop inside the block is
-held to 3% per rail measured from these pins. The drop of the top-level grid
-down to the pins adds to it and must come out of the core's own share of the
-supply budget.
+* ``rst_n`` must stay low for at least 10 ns (four ``hclk`` cycles) so that
+  the fabric side sees it.
+* A core reset alone drops ``lkp_ready`` and ``bld_ready`` at once, empties
+  the request buffers, the build buffer, the queues and the rename register,
+  invalidates every line, clears the counters and returns the core's copy of
+  CONTROL to its defaults. The fabric side keeps running, answers ID,
+  CONTROL and STATUS, gives ERROR to a CONTROL write or counter read while
+  the core is in reset, and sends CONTROL again when the core leaves reset.
+* A fabric reset alone resets the AHB-Lite slave and its copy of CONTROL and
+  sends the defaults to the core, which keeps running meanwhile. A
+  configuration or counter transfer already on its way to the core is
+  completed first, so the core never sees a changing payload.
+* The fill bus carries nothing while the core is in reset, and its fields
+  keep their last valid value.
 
 Scan
 ====
 
-Scan is full, with 32 chains stitched by location, each in one clock domain.
-``scan_in[31]`` and ``scan_out[31]`` carry the one ``hclk`` chain, and the
-other 31 chains are on ``clk``. In shift mode ``scan_en`` is 1, both clocks
-run at 10 ns, every scan port has a 4 ns budget, and every clock gate is
-forced on. The reset synchronizers are outside the chains and hold the
-internal resets inactive while ``scan_en`` is 1, so a shift never resets the
-block. ``scan_en`` must be 0 in functional mode.
+Scan is full, with 32 chains stitched by location after the first placement.
+Each chain is in one clock domain and starts at ``scan_in[i]`` and ends at
+``scan_out[i]``. In shift mode ``scan_en`` is 1, both clocks run at 10 ns,
+every clock gate is forced on, and the reset synchronizers, which are outside
+the chains, hold the internal resets inactive. ``scan_en`` must be 0 in
+functional mode. The chain lengths on the frozen build (the project's scan
+shift check on route-12) are:
+
+=============================  ========  ===========  ======================
+Chains                         Clock     Flops        Polarity at scan_out
+=============================  ========  ===========  ======================
+0 to 30                        ``clk``   471 or 472   inverted on 14 chains
+31                             ``hclk``  64           not inverted
+=============================  ========  ===========  ======================
+
+The scan flops (``SDFHx1``) have only an inverted output, so a chain with an
+odd number of them inverts. Chains 0, 2, 4, 6, 8, 11, 13, 15, 17, 19, 22, 24,
+26 and 28 are inverted. ``make scan-shift`` prints each chain's length and
+polarity in ``build/checks/scan/trace.log``. The ECO swaps no scan flop and
+keeps every chain.
+
+Power
+=====
+
+The supply pins are the block's M9 straps, ``VDD`` and ``VSS``, 31 each, at
+a pitch of 10.8 um, and the top level connects its own M9 grid to them. The
+requirements allow 3% of static drop from the bumps to any cell, and the
+drops of the levels add. The block takes 1% of that inside its own grid, from
+its M9 pins to the cell rails, and the core's grid and the levels above it
+take the other 2%. The sign-off command holds each build to the 1% with the
+supply fed over every M9 strap, each data macro counted at 3 mW and each tag
+macro at 1.5 mW.
+
+SRAM clock branch
+=================
+
+The eight SRAM macros sit inside the block and need nothing from the top
+level. Their clock pins hang on a branch of the ``clk`` tree of their own,
+which leads the mean register arrival by 43 to 51 ps at SS, 29 to 39 ps at
+TT and 21 to 34 ps at FF. The lead gives the macros' 50 ps input hold most of
+its margin. The window it must keep at each corner is derived in the
+Razgrad-UOC specification, section SRAM clock lead window, and is inside the
+block. The top level sees the lead only as part of the block's insertion
+delay.
+
+Fill bus
+========
+
+The core's L2 instruction fill bus (``fill_in_valid``, 512 data, 48 address
+and 64 ECC bits) passes through the block in two flop stages without logic
+and without flow control: what is presented on ``fill_in_*`` in cycle *n*
+leaves on ``fill_out_*`` in cycle *n* + 2. The top level accounts for the
+two cycles in the L2 to fetch protocol. Each stage is budgeted at 470 ps on
+its side of the block.
+
+AHB-Lite registers
+==================
+
+The block is an AHB-Lite slave on ``hclk`` with a 12-bit address. Word
+accesses only. ID, CONTROL and STATUS answer with no wait state, and a
+counter read crosses to the core and waits at most 8 cycles, or 16 while a
+CONTROL update is still being sent.
+
+=======  ========  ====  ==========  ============================================
+Offset   Register  Type  Reset       Contents
+=======  ========  ====  ==========  ============================================
+0x000    ID        RO    0x554F4301  block identifier
+0x004    CONTROL   RW    0x0000007F  thread enables, miss-level priority,
+                                     parity check and counter enables
+0x008    STATUS    RO                core in reset, configuration update in
+                                     flight
+0x010    CYCLES    RO    0           counters, 32 bits, up to 0x02C
+to
+0x02C    TORENAME
+=======  ========  ====  ==========  ============================================
 
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the routed block into
-``build/handoff/razgrad_uoc/`` and then reads each of them back. It starts
-from the layout that ``make layout-handoff`` leaves. The views are built,
-never committed. The ECO's views come from the same target, with
-``HANDOFF_DB``, ``HANDOFF_GDS`` and ``HANDOFF_DIR`` pointing at its routed
-database, its GDS and ``build/handoff/razgrad_uoc_eco/``.
+``make handoff`` and ``make eco-handoff`` write each build's views from the
+layout that ``make signoff`` leaves, and read every one of them back.
 
 =========  ===============================  =====================================
 View       File                             Contents
 =========  ===============================  =====================================
 GDS        ``razgrad_uoc.gds``              layout merged with the kit's cells
 LEF        ``razgrad_uoc.lef``              abstract: outline, signal pins, M9
-                                            supply pins, obstructions
-Liberty    ``razgrad_uoc_SS.lib``,          timing model of functional mode at
-           ``razgrad_uoc_TT.lib``,          each corner
+                                            supply pins, obstructions M1 to M9
+Liberty    ``razgrad_uoc_SS.lib``,          timing model of functional mode, one
+           ``razgrad_uoc_TT.lib``,          corner a file
            ``razgrad_uoc_FF.lib``
 netlist    ``razgrad_uoc.v``                routed netlist with the scan chains
 SPEF       ``razgrad_uoc_SS.spef``,         parasitics extracted from the routed
            ``razgrad_uoc_TT.spef``,         layout
            ``razgrad_uoc_FF.spef``
-SDC        ``razgrad_uoc.sdc``              constraints of functional mode
+SDC        ``razgrad_uoc_func.sdc``,        constraints of each mode
+           ``razgrad_uoc_shift.sdc``
 =========  ===============================  =====================================
 
-The abstract blocks M1 to M9 over the whole outline, so the top level routes
-nothing across the block. It reaches the signal pins at the edges and joins
-its own grid to the ``VDD`` and ``VSS`` straps on M9. The outline in the LEF
-is 337.50 by 168.75 um. The kit's SRAM macros have a LEF abstract and no
-layout, so their cells in the GDS are empty.
-
-The netlist leaves out the taps, fill and decap cells, which have supply pins
-only. The parasitics are extracted with the platform's RC rules and the
-per-via resistances of its RC settings. Those rules hold one model, so the
-three SPEF files are the same. On the layout of run route-10 the netlist
-with this SPEF timed at SS within 4 ps of the sign-off run (worst setup slack
-108.6 ps against 112.1 ps, worst hold slack 23.6 ps against 24.5 ps).
+The abstract and the Liberty models of both builds are also committed, in
+``views/frozen`` and ``views/eco``, each file marked as generated by its make
+target. ``make views eco-views`` refreshes them, and the sign-off command
+compares the committed files with those just built.
 
 Each Liberty model is written in a session of its own with only that
 corner's libraries loaded, because with several corners loaded the fast
 model can take the slow clock-to-output and hide hold misses at the top
-level. The models are also written from a copy of the constraints without
-the ``set_driving_cell`` line, so that no driver on ``clk`` is counted into
-their arcs. The top level drives the port itself.
+level. The models are written from a copy of the constraints without the
+``set_driving_cell`` line, so that no driver on ``clk`` is counted into
+their arcs. ASAP7 has one set of RC rules, so the frozen build's three SPEF
+files are the same. The ECO build's are extracted with the updated kit's
+rules, which carry the 10% rise in capacitance.
 
-``razgrad_uoc.sdc`` is written once the routed clock tree is loaded. The
-port budgets, which count from the mean clock arrival at the registers,
-then stand as fixed delays against one reference register pin, so the file
-needs no helper script. It holds ``scan_en`` at 0.
+The read-back holds each view to sign-off:
 
-Read-back
----------
+* The abstract's size, every pin's name, direction, layer, shape and edge,
+  and its obstructions, against the routed DEF.
+* The GDS: one top cell inside the LEF outline, and no empty cell other than
+  the SRAM macros.
+* Each Liberty model, port by port (setup, hold and clock to output), against
+  flat timing of the sign-off netlist with the sign-off parasitics of the
+  same corner, within 23.5 ps (2% of the period).
+* The netlist with its SPEF and SDC: every loaded net has parasitics, every
+  constraint matches, and the worst setup at SS and the worst hold at FF lie
+  within 10 ps and 5 ps of sign-off's.
 
-=========  ===============================================================
-View       Read back by
-=========  ===============================================================
-GDS        KLayout: one top cell, ``razgrad_uoc``, inside the LEF outline,
-           and no empty cell other than the SRAM macros
-LEF        OpenROAD with the technology LEF: one signal pin for every port
-           bit of the netlist, and ``VDD`` and ``VSS``
-Liberty    OpenSTA, all three corners in one session, timing one instance
-           of the block
-netlist,   OpenSTA at SS: every net with a load finds its parasitics, every
-SPEF, SDC  constraint matches, and the block is timed
-=========  ===============================================================
-
-Port timing
------------
-
-The figures below come from the read-back of the models, with a propagated
-clock and no slew at ``clk``, 5 fF on each output and no input slew. They
-count from the ``clk`` pin, so they include the block's own clock insertion
-delay. That is why an input can have a negative setup time and a hold time
-of over 100 ps. A top-level tree that is balanced to the models' clock tree
-path sees the same delay in front of its own registers.
-
-==================  ==========  ==========  ==========
-Figure (ps)         SS          TT          FF
-==================  ==========  ==========  ==========
-``clk`` insertion   242 to 316  183 to 235  148 to 189
-clock to output,    513         368         286
-``ren_valid[0]``
-clock to output,    560         402         309
-``ren_thread[0]``
-clock to output,    411         299         237
-``ren_uops[0]``
-setup,              153         76          37
-``lkp_valid[0]``
-hold,               173         142         123
-``lkp_valid[0]``
-setup,              -25         -41         -46
-``lkp_addr[0]``
-hold,               128         115         105
-``lkp_addr[0]``
-==================  ==========  ==========  ==========
+The figures of each build's read-back are in its run record.
 
 Timing model caveats
 --------------------
 
-* The Liberty models describe functional mode only. Shift mode is closed
-  inside the block against the 4 ns port budgets.
-* The setup and hold checks in the models include the block's own derates,
-  5% on every cell and net and 10% on the SRAM macros. The delay arcs (clock
-  to output and the clock tree path) are written without them, so the top
-  level's own 5% cell derate covers those arcs once, as on any other cell.
-  The table above gives the arcs as written.
-* The macros' timing comes from the kit's abstract fakeram models, which
-  have one characterization. Every figure that rests on them, the block's
-  port timing included, is an estimate.
-* The crossings between ``clk`` and ``hclk`` are internal and are not in the
-  models. ``rst_n`` and ``hresetn`` appear as setup checks against their own
-  clocks, with no hold check, as in the block's constraints.
-* ``scan_en`` has no arcs, because it is held at 0. ``scan_in`` and
-  ``scan_out`` keep the arcs of the first and last register of each chain
-  at functional-mode timing.
-* The views of a build that has not passed sign-off are provisional. The
-  README says which builds have passed.
+* The models describe functional mode only. Shift mode is closed inside the
+  block against the 4 ns port budgets, and ``scan_en`` has no arcs.
+* The setup and hold checks in the models include the block's own derates.
+  The clock-to-output arcs are written without them (about 25 ps at SS), so
+  the top level's own derate covers those arcs once.
+* A model's hold at ``lsu_l2_miss`` came out up to 15 ps below flat timing at
+  SS and 9 ps at FF on the depth-16 layout, within the tolerance but on the
+  optimistic side for hold at the top.
+* The macros' timing comes from the kit's fakeram models, which have one
+  typical characterization. Every figure that rests on them, the block's port
+  timing included, is an estimate.
+* ``rst_n`` and ``hresetn`` appear as setup checks against their own clocks,
+  with no hold check, as in the block's constraints.
+
+What the ECO build changed
+==========================
+
+The late kit update bans the minimum-drive inverters and buffers of all three
+Vt flavours (``INVx1``, ``BUFx2``, ``CKINVDCx5p33`` and the weaker
+fractional and hold-buffer cells) and every SLVT sequential cell, 69 cells in
+all, and raises the capacitance of M1 to M7 by 10% in the extraction rules
+and the layer RC. The ECO on the frozen database swapped 21,210 banned
+instances for the smallest allowed cell of their family and flavour and added
+1,868 hold buffers, 23,078 changed instances in all. Each is listed in the
+changed-instance report (``build/eco/final/eco_changes.tsv``) with its old
+and new master and the reason, and the project's check holds that report to
+the two layouts. No banned cell is left.
+
+The ECO kept the outline, every pin, the macros and their placement, the
+power grid on every layer, the scan chains and the clock tree. Only the
+swapped and new cells moved, and only the nets of changed cells were routed
+again.

@@ -26,7 +26,7 @@ Per-thread buses are packed vectors with thread *t*'s field at
 address of its first instruction, and a micro-op is 64 bits. Threads are
 numbered 0 to 3.
 
-``QUEUE_DEPTH`` is the depth of each thread's micro-op queue, 16 in this build
+``QUEUE_DEPTH`` is the depth of each thread's micro-op queue, 12 in this build
 and legal from 12 to 24. It changes no port.
 
 Ports
@@ -120,8 +120,14 @@ Picks
 -----
 
 Each cycle the block picks up to two threads and grants them up to two
-lines. A thread's occupancy is its queued micro-ops plus four for each of its
-lines in flight. A thread is eligible when it has a buffered line, is not
+lines. A thread's occupancy is its queued micro-ops plus its slots in
+flight. A line granted in cycle *g* reserves four slots from the end of *g*.
+A short line of *c* micro-ops gives its 4 - *c* unused slots back at the end
+of *g* + 3, and its *c* micro-ops move from the slots to the queue at the end
+of *g* + 5, when they are written. For example, with rename stalled, 4
+micro-ops queued and ``QUEUE_DEPTH`` 12, two one-micro-op lines granted in
+*g* fill the thread to 12, the six unused slots come back at the end of
+*g* + 3, and the thread can be granted again in *g* + 4. A thread is eligible when it has a buffered line, is not
 halted, is enabled in CONTROL and has room for a whole line, that is
 ``QUEUE_DEPTH`` minus occupancy is at least 4. Eligible threads are ranked by
 these keys, best first:
@@ -423,11 +429,15 @@ rises also ends in ERROR. ID, CONTROL and STATUS reads are answered as usual.
 Fabric reset alone
 ------------------
 
-While ``hresetn`` is low the slave drives ``hreadyout`` high, ``hresp`` OKAY
-and ``hrdata`` zero, and ignores the bus. The reset returns the fabric copy
-of CONTROL to 0x7F and sets STATUS[1], and the defaults reach the core
-through the crossing within 16 ``hclk`` cycles of the end of the reset.
-Until then the core keeps its old configuration. The lookup, build,
+From the first ``hclk`` edge after ``hresetn`` falls until the reset ends,
+the slave drives ``hreadyout`` high, ``hresp`` OKAY and ``hrdata`` zero, and
+ignores the bus. The reset returns the fabric copy of CONTROL to 0x7F and
+sets STATUS[1], and the defaults reach the core through the crossing within
+16 ``hclk`` cycles of the end of the reset. Until then the core keeps its old
+configuration. A CONTROL write or counter read whose transfer to the core has
+started when ``hresetn`` falls is completed first, so such a write reaches
+the core before the defaults, and the core never sees the payload change
+under a transfer. The lookup, build,
 rename, load-store and fill ports are not affected.
 
 The first transfer may have its address phase in the first ``hclk`` cycle

@@ -13,8 +13,8 @@ through the block in two flop stages.
 
 The block runs at 850 MHz in ASAP7 and ships 64 times per die, once in each
 core. It is laid out flat as one level, ``razgrad_uoc``, with eight SRAM
-macros and about 70,000 standard cells from synthesis, against the 50,000
-that the plan estimated (section Queues and drain). A hardened bank would add abstracts,
+macros and about 67,000 standard cells from synthesis, against the 50,000
+of the requirements (section Planned size). A hardened bank would add abstracts,
 flat timing and a second ECO for no gain at this size.
 
 What is seen at the ports, with every cycle count and ordering rule that
@@ -49,7 +49,7 @@ valid, owner, replacement        flops, 1,024 valid bits, 2,048 owner bits,
                                  64 x 3 pseudo-LRU bits per bank
 request buffer, per thread       4 start addresses
 build buffer                     2 builds
-micro-op queue, per thread       ``QUEUE_DEPTH`` = 16 entries in flops, legal 12 to 24
+micro-op queue, per thread       ``QUEUE_DEPTH`` = 12 entries in flops, legal 12 to 24
 ===============================  ==================================================
 
 Way *w*'s tag entry sits at ``[64*w +: 64]`` of the tag row.
@@ -333,19 +333,26 @@ sets no valid bit. A build accepted in cycle *n* + 1 is kept.
 Queues and drain
 ================
 
-Each thread's queue holds ``QUEUE_DEPTH`` micro-ops in flops. The depth is 16.
-Trial synthesis gave about 65,600 cells at 12 and 68,800 at 16, both above the
-planned 50,000, so 12 would have come nearest to the planned size, and the
-reference model gives 5.45 micro-ops per cycle there (section Throughput
-study). We built and laid out depth 12 first. The equivalence check of its
-netlist against the RTL, however, gave no verdict within 30 minutes, with
-or without the resets named, while depth 16 is proved in about a minute on
-the same RTL. A netlist that can't be proved equal to the RTL can't be handed
-over, so the depth went back to the planned 16, which also gives the full
-drain width of 6.0 micro-ops per cycle and a margin that holds when rename
-is ready only 90% of the time (5.40 against 5.11). Q writes up to
-eight micro-ops, port 0's count then port 1's, and the two ports may go to
-one thread or to two. The organization of the queue is free, as long as it
+Each thread's queue holds ``QUEUE_DEPTH`` micro-ops in flops. The depth is 12,
+set by the size rule of the plan: the legal depth from 12 to 24 whose
+netlist comes nearest the planned size, as long as the reference model keeps
+the four-thread hit workload at 5 micro-ops per cycle or more. Every extra row
+of four entries costs each queue about 1,000 cells, so 12 is nearest, and the
+model gives 5.45 micro-ops per cycle there (section Throughput study).
+
+Depth 12 leaves three rows of four entries, and the queue's 5-bit pointers and
+2-bit row indices can name states past the last entry that reset never
+reaches. In those states the first RTL read outside its entry array, so a
+proof that starts from free register values found an unknown value there and
+gave no verdict (17,476 points undecided). The read side now covers every row
+that a row index can name, and rows past the last read as zero. The
+synthesized netlist is then proved equal to the RTL in 36 s. For a while the
+design had gone back to depth 16 for that proof alone. That was the wrong
+fix, because the depth follows the design's needs and a check that can't
+decide is mended at its cause.
+
+Q writes up to eight micro-ops, port 0's count then port 1's, and the two
+ports may go to one thread or to two. The organization of the queue is free, as long as it
 gives the drain the six oldest entries in order, keeps a registered count,
 and asserts that it never overflows.
 
@@ -363,6 +370,45 @@ count of the queue. We use it only as a late select, after the drain choice
 has been made from registered counts. For the same reason a flush does not
 change the drain's choice. If the chosen thread is flushed, the load is
 suppressed and the register stays empty for one cycle.
+
+Planned size
+============
+
+The requirements estimate 50,000 standard cells. The plan corrected that to
+its trial synthesis at the depth the size rule picks, about 65,600 cells at
+depth 12. Synthesis of the RTL at commit 99a323f gives 67,038 cells, 14,696
+of them registers, in 26,891 um2 (the units' own report, ``units.txt`` in
+the synthesis folder):
+
+=========================  ======  =====  =========  ==========
+Unit                       Count   Cells  Registers  Cells, all
+=========================  ======  =====  =========  ==========
+bank                       4       8,043  1,689      32,173
+micro-op queue             4       4,470  783        17,878
+request buffer             4       849    200        3,396
+selector                   1       2,647  535        2,647
+build buffer               1       2,205  621        2,205
+miss unit                  1       2,112  772        2,112
+drain                      1       1,688  394        1,688
+crossbar                   1       1,319  0          1,319
+fill stage                 1       1,256  1,250      1,256
+counters                   1       1,227  271        1,227
+thread state               1       512    52         512
+configuration, AHB, rest   1       625    115        625
+total                                     14,696     67,038
+=========================  ======  =====  =========  ==========
+
+The block is 17,000 cells, a third, above the requirements' figure, and 1,400
+above the plan's. Most of the difference sits in flops that the first estimate
+did not count. Each bank keeps 256 valid bits, 512 owner bits and 192
+pseudo-LRU bits in flops (960 of its 1,689 registers) so that a thread
+invalidate takes one cycle, and its pipeline registers, tag compare and
+parity trees make up the rest of its 8,000 cells. The queues hold 4 x 12 micro-ops of 64 bits in
+flops with their write rotation and six-wide read rotation. The fill bus
+passes 625 bits through two flop stages without logic. The depth cannot take
+the block below the plan's size, because the queues at the smallest legal
+depth are already in the table. Scan, the clock tree, repair, taps and fill
+add to the count in the layout (section Floorplan).
 
 Fill bus
 ========
@@ -603,20 +649,27 @@ M1 and M2 carry the cell rails. M5 carries vertical straps, which also cross
 the macros' supply pins, horizontal M4 stripes every 0.768 um across each
 macro. M8 and M9 carry the mesh, and the M9 straps are the block's supply
 pins. M6 and M7 carry no straps, which leaves them to the read buses and the
-fill bus. Static IR drop must stay within 3% per rail, counted with 3 mW for
-each data macro and 1.5 mW for each tag macro, each active every cycle, and
-with the standard cells' activity from the workload run.
+fill bus.
+
+The requirements allow 3% of static drop per rail from the bumps to any cell,
+and the drops of the levels add up. The block takes 1% of that inside its own
+grid, from its M9 pins to the cell rails, and the core's grid and the levels
+above it take the other 2%. The sign-off command holds the block to 1%
+(``ir_drop_pct``), fed over every M9 strap, counted with 3 mW for each data
+macro and 1.5 mW for each tag macro, each active every cycle, and with the
+standard cells' activity from the workload run.
 
 Registers, clock gates and clock buffers are LVT. SLVT is used only where
 repair needs it, and a project script holds it to 35% of the cells.
 
 Every fakeram input needs 50 ps of hold. Repairing that with hold buffers
 would take thousands of cells on the 2,120 macro inputs, so the macro clock
-pins get their own branch of the ``clk`` tree, arriving 30 to 50 ps ahead of
-the mean arrival at the register sinks at the slow and typical corners. The
-tree is faster at the fast corner, where the lead shrinks with it (to about
-0.6 times its slow-corner value) and must stay at least 15 ps, which the
-hold check at the macro inputs then covers. The register-to-macro paths (grant register to tag
+pins get their own branch of the ``clk`` tree, which the flow aims at 30 to
+50 ps ahead of the mean arrival at the register sinks at the slow and typical
+corners. The tree is faster at the fast corner, where the lead shrinks with
+it (to about 0.6 times its slow-corner value) and is aimed at 15 ps or more.
+The hold buffers at the macro inputs cover the rest of the 50 ps. The limits
+that the lead must keep are derived in the next section. The register-to-macro paths (grant register to tag
 address, compare to data address) pay for that, and the read paths from the
 macros gain it. The ``hclk`` tree stays in the west strip.
 
@@ -628,6 +681,78 @@ and the size is chosen again on the routed database. The router's extraction
 reads the leads up to 2.2 ps longer than the sign-off parasitics, so that
 last choice aims 2.5 ps above the lower end of each window.
 
+SRAM clock lead window
+======================
+
+The lead moves the SRAM clock edge and nothing else, so every path between a
+register and an SRAM pin gains or loses exactly the change in lead, to first
+order. A longer lead adds to the hold slack at the SRAM inputs and to the
+setup slack of the read paths. It takes from the setup slack at the SRAM
+inputs (grant to tag address, compare to data address, build data to write
+data) and from the hold slack of the read paths. Each corner's window is
+therefore found by moving each macro's lead until the worst of its pins
+reaches zero slack. For example, at FF the bank 2 data macro leads by 28.1 ps
+with 16.6 ps of hold slack at its inputs, so its lead may fall to
+28.1 - 16.6 = 11.5 ps. Paths from an SRAM back into an SRAM (the tag
+read-modify-write) are left out, because the lead moves both of their ends.
+
+The kit's fakeram7 Liberty is one typical view, which sign-off reads at
+every corner with a 10% derate. It asks 50 ps of setup and of hold at every
+input and gives 218 ps from clock to output. With the 8 ps hold uncertainty
+the inputs need 58 ps of hold in all, and the lead and the hold buffers
+share it. The bounds therefore rest on a typical-only SRAM model and are
+estimates at SS and FF.
+
+The slacks are those of the depth-12 layout's sign-off netlist, constraints
+and parasitics in run route-12 (``scripts/timing_excerpts.py --sram-corners
+SS TT FF``), and the worst setup and hold slacks of that session equal the
+sign-off reports' within 0.03 ps. ASAP7 has one set of RC rules, and the
+three corners' parasitics are the same. All figures are in ps.
+
+======  ==================  ==================  ==================  ==================  ==============
+Corner  Hold at inputs      Read setup          Input setup         Read hold           Window
+        (lower end)         (lower end)         (upper end)         (upper end)
+======  ==================  ==================  ==================  ==================  ==============
+SS      50.5 - 87.8         46.3 - 229.0        42.9 + 189.4        46.5 + 105.8        -37.3 to 152.3
+        = -37.4, bank 3 D   = -182.7, bank 1 T  = 232.2, bank 0 T   = 152.3, bank 1 D
+TT      36.0 - 41.9         33.0 - 445.1        29.2 + 476.8        36.0 + 123.6        -5.9 to 159.5
+        = -6.0, bank 3 D    = -412.1, bank 0 D  = 506.0, bank 0 T   = 159.6, bank 3 D
+FF      27.6 - 14.9         25.0 - 551.0        33.5 + 661.4        27.6 + 136.0        12.8 to 163.6
+        = 12.8, bank 3 D    = -526.0, bank 0 D  = 694.9, bank 2 T   = 163.6, bank 3 D
+======  ==================  ==================  ==================  ==================  ==============
+
+Each entry is the binding macro's lead and slack (D for the data macro, T for
+the tag macro). The window is rounded inward to 0.1 ps, and the clock arrival
+check holds every SRAM clock pin to it at each corner. At FF the lower end
+is hold at the data macros' write-data inputs, where the hold repair padded
+the paths for the lead that it saw. At SS and TT the inputs have enough hold
+without any lead, so the lower end lies below zero. At every corner the
+upper end is hold on the read path: the SRAM's early clock-to-output of
+218 x 0.9 = 196 ps into the bank read registers. The setup into the SRAMs
+is far from binding. Its worst case at SS is build data into a tag macro
+(185.3 ps).
+
+======  ==============  ==============  =============
+Corner  Window          route-12 leads  Margin
+                                        (lower/upper)
+======  ==============  ==============  =============
+SS      -37.3 to 152.3  42.9 to 51.1    80.2 / 101.2
+TT      -5.9 to 159.5   29.2 to 39.3    35.1 / 120.2
+FF      12.8 to 163.6   21.4 to 33.5    8.6 / 130.1
+======  ==============  ==============  =============
+
+The leads are the clock arrival check's on the run's sign-off parasitics. The
+flow's targets (30 to 50 ps, and 15 to 50 ps at FF) lie inside the windows,
+and were left as they are. The thinnest margin, 8.6 ps at FF on the bank 0
+tag macro, is larger than the 2.2 ps by which the router's extraction and
+sign-off differ.
+
+The windows hold for one layout's data paths, hold buffers included. Another
+layout, or hold repair on this one, moves the lower end at FF, so the windows
+are derived again from that layout's slacks before its leads are judged. The
+same derivation on route-11's depth-16 layout gave -31.1 to 149.5 at SS, -4.9
+to 161.6 at TT and 11.6 to 166.7 at FF.
+
 ECO readiness
 =============
 
@@ -638,7 +763,11 @@ on the frozen database that keeps the outline, pins, macros and power grid.
 
 The frozen block keeps setup margin at SS for the 10% rise in wire
 capacitance and keeps local density below about 70%, so the ECO can be done
-by cell swaps and local repair. Since registers and clock gates are LVT, the
+by cell swaps and local repair. The depth-12 layout (route-12) has +137.7 ps
+of setup at SS, and its standard cells fill at most 61.4% of the free area of
+any 10 um bin (99th percentile 60.3%, mean 32.9%, ``scripts/local_density.py``
+with filler and decap cells left out). After the ECO the densest bin holds
+64.1%. Since registers and clock gates are LVT, the
 SLVT sequential ban should touch only cells that repair chose. The ECO has
 its own sign-off configuration, ``razgrad_uoc_eco``, with the same limits,
 and reports every instance it changed.
@@ -656,9 +785,9 @@ the coupling and fringe capacitance of every M1 to M7 wire rises by 10%, and
 so does the capacitance of M1 to M7 and of the wire estimates in the layer
 RC. Resistance and M8 and M9 stay as they were.
 
-In the frozen layout the ban hits 23,572 instances: 14,337 ``INVx1``, 9,198
-``BUFx2`` (6,964 of them hold buffers) and 37 ``HB`` hold buffers. No SLVT
-sequential cell is placed. Each banned inverter or buffer becomes the smallest
+In the frozen layout at depth 12 (route-12) the ban hits 21,210 instances:
+13,973 ``INVx1``, 7,080 ``BUFx2`` (5,030 of them hold buffers) and 157 ``HB``
+hold buffers. No SLVT sequential cell is placed. Each banned inverter or buffer becomes the smallest
 allowed cell of its family and flavour (``INVx1`` becomes ``INVx2`` and
 ``BUFx2`` becomes ``BUFx3``), and a hold buffer becomes the smallest allowed
 buffer. Slew, capacitance, setup and hold are then repaired on the frozen
@@ -675,8 +804,13 @@ protocol and the pipeline, then the RTL against a self-checking testbench
 written from the interface specification independently of the RTL.
 
 The reference model in ``model/`` is a cycle-level Python model of the
-selection, occupancy, pipeline and drain. It gives the testbench its
-expected micro-op streams and measures throughput.
+selection, occupancy, pipeline and drain, and measures throughput. The
+testbench has its own cycle model in SystemVerilog, written from the
+interface specification, which predicts every micro-op stream and grant. The
+two are held to each other by a unit test (``tests/test_bench_model.py``)
+that replays a recorded testbench run (``+replay_trace``, 2,785 cycles of the
+random run) in the reference model and compares the micro-op stream at
+rename, the cycle of every queue write, ``lkp_ready`` and the builds taken.
 
 Two Murphi models check the lookup protocol before its RTL, at the smallest
 size at which requests collide. The protocol model has the messages between
@@ -694,9 +828,14 @@ a testbench run.
 
 The testbench prints ``FIGURE uops_per_cycle`` in its workload run and has
 these runs. Several runs share one simulation where the bench lists them
-together, and the parity runs need ``+sram_fault``, which makes the macro
-models store a marked micro-op or tag with a wrong bit, because no port can
-cause a parity error.
+together, because the sign-off command takes twelve. The parity runs need
+``+sram_fault``, which makes the macro models store a marked micro-op or tag
+with a wrong bit, because no port can cause a parity error. The marker also
+chooses the slot and the bit, so a fault can sit in any micro-op slot, in an
+unused slot, or in a count or offset bit of a tag entry. Every core reset in
+the bench is asserted at a random point inside a cycle, ``lkp_ready`` and
+``bld_ready`` are checked 1 ps later, a fill is presented in the cycle before
+it and a build in the first ready cycle after it.
 
 =========================  ==========================================================
 Run                        Checks
@@ -710,7 +849,7 @@ Run                        Checks
                            resume and second lookup, exact micro-op sequence
 ``+test=builds``           back-to-back builds to one bank, one set and one line
 ``+test=reset_core``       core reset alone in mid-traffic, access in the first cycle
-                           after
+                           after, fill fields held through the reset
 ``+test=reset_fabric``     fabric reset alone in mid-traffic, access in the first
                            cycle after
 ``+test=parity``           parity error on line A and tag miss on A + 1 in one grant,
@@ -730,6 +869,16 @@ Run                        Checks
                            queued, a short line squashed by an older miss
 ``+test=redirect_rank``    a flushed thread's target against a resumed thread with
                            a stale redirect that regains room in the same cycle
+``+test=short_return``     rename stalled, two one-micro-op lines granted in cycle
+                           *g*, the next grant in *g* + 4 after the D-stage return
+``+test=reset_control``    thread 0 and the counters disabled before a core reset,
+                           thread 0 served and CYCLES counting on the defaults
+                           until the fabric's resend
+``+test=fabric_offsets``   ``hresetn`` at 32 offsets one to three core cycles after
+                           a launch, with the ``hclk`` phase shifted, the transfer
+                           completed before the defaults
+``+test=fault_slots``      parity faults in slots 1 to 3, in an unused slot (no
+                           miss), and in the count and offset bits of a tag entry
 =========================  ==========================================================
 
 The sign-off command checks the testbench on RTL and netlists, coverage and
@@ -754,25 +903,56 @@ cycles after the first lookup, divided by 2,000.
 
 The reference model runs the workload at ``QUEUE_DEPTH`` 12, 16, 20 and 24
 and reports the figure together with the share of cycles lost to bank
-conflicts, to full queues and to an empty rename register. The depth is
-chosen as the smallest that meets 5 micro-ops per cycle with margin, weighed
-against its area from trial synthesis. The figures come from the model's run
-and the testbench's ``+test=workload`` run and are entered here from those
-runs.
+conflicts, to full queues and to an empty rename register
+(``python3 model/throughput.py``, recorded in runs/model_throughput.rst).
+
+===========  ==================  ==================
+Depth        Rename ready 100%   Rename ready 90%
+===========  ==================  ==================
+12           5.454               5.114
+16           6.000               5.403
+20           6.000               5.403
+24           6.000               5.403
+===========  ==================  ==================
+
+At 12 the workload keeps 9% above the required 5 micro-ops per cycle, and 2%
+when rename is ready on 90% of cycles (seed 1; seeds 2 to 4 give 5.063 to
+5.116). The loss at 12 is in short drains: in 27% of cycles the thread drained
+has only one line queued. From 16 up the figure is the drain width of 6. The
+size rule takes the depth nearest the planned size that keeps 5, which is 12
+(section Queues and drain).
+
+The pipeline model also runs at the design's own sizes (``make model
+PIPELINE_SIZE=design MURPHI_THREADS=3 MURPHI_TIME_LIMIT=1500``): four
+micro-ops a line, ``QUEUE_DEPTH`` 12, a pick of at most 8, a drain of 6 and
+four lines a thread. It explored 15,480,091 states in 305 s with no error,
+and the protocol model, which has no queue, 1,173,976 states in 26 s. At that
+size a thread holding one line takes two more and fills its 12 slots, and
+room for one line stops a second line in a free bank, but a queue holding 12
+written micro-ops is never reached, because rename drains six on alternate
+cycles. A full queue is reached only at the default scaled size (``make
+model``, 4,421,376 states in 130 s), and the testbench's ``+test=stall_full``
+fills every queue. The models count micro-ops and have no queue pointers, so
+the pointer states of a depth that is not a power of two are left to the
+testbench and the equivalence proof.
 
 RTL freeze
 ==========
 
-The RTL was frozen at commit f78e99f, with ``QUEUE_DEPTH`` = 16. From the
-freeze on, a change to the RTL needs a reason from a report, a review or a
-failing test.
+The RTL was first frozen at commit f78e99f with ``QUEUE_DEPTH`` 16, and
+changed once after that, at commit 1293676, for two cases of the second plan
+review (48-bit start addresses and redirect kinds).
 
-One change has come since, for two cases of the second plan review
-(Razgrad-UOC design review, section Second review): commit 1293676 carries
-48-bit start addresses on the lookup, miss and build ports and ranks pending
-redirects by kind. The frozen RTL is now that commit. Synthesis gives 70,962
-cells, 15,712 of them registers, and 53% utilization with the macros gives a
-die of 337.50 by 168.75 um (336.42 by 168.21 um before the change).
+It was frozen again at commit 4402a6a, which carries the review of the landed
+design (Razgrad-UOC design review, section Review of the landed design). The
+RTL of that commit, first committed as 99a323f, sets ``QUEUE_DEPTH`` to 12 by
+the size rule with every queue pointer state defined, holds fill stage 2
+through a core reset, and keeps a configuration or counter transfer in flight
+through a fabric reset. The same commit brings the testbench runs of rows 17
+to 23. Synthesis gives 67,038 cells, 14,696 of them registers, and 53%
+utilization with the macros gives a die of 333.18 by 166.59 um (55,504 um2).
+From the freeze on, a change to the RTL needs a reason from a report, a review
+or a failing test.
 
 References
 ==========

@@ -12,3 +12,4 @@ route-10,2026-12-20,efc5fd1,whole sign-off run from a clean checkout (make signo
 eco-1,2026-12-20,9a5210e,routed ECO of the late kit update on route-10 and sign-off by groups,103.4,0,12.1,0,0,13926,93983
 route-11,2026-12-20,f62e961,whole sign-off run from a clean checkout (make signoff; SIGNOFF PASS and every project check),112.2,0,7.8,0,0,13395,92086
 eco-2,2026-12-20,9a5210e,routed ECO of the late kit update on route-11 and whole ECO sign-off run (SIGNOFF PASS),104.3,0,11.4,0,0,13926,93985
+route-12,2026-12-20,99a323f,depth-12 layout in the working tree and sign-off by groups (all checks of logic layout decks timing pass),137.7,0,7.8,0,0,12372,84438
