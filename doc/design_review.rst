@@ -252,7 +252,10 @@ commit 4402a6a and after.
        passes at the ports before and after the fix, because a zero-delay
        simulation can't show a mix of bits. A payload-stability assertion in
        a scratch copy of the slave fired in all 32 cases before the fix and
-       stayed quiet after it. The crossings check passes.
+       stayed quiet after it. Sign-off's mutant that undoes the fix survived
+       that run, so each write case now turns the counters off and must lose
+       CYCLES counts before the defaults land, which kills it (control
+       mutants 20 of 20). The crossings check passes.
    * - 19
      - No run observed the core's CONTROL defaults after a core reset, so a
        core copy that kept its old value through reset would pass.

@@ -437,7 +437,9 @@ sets STATUS[1], and the defaults reach the core through the crossing within
 configuration. A CONTROL write or counter read whose transfer to the core has
 started when ``hresetn`` falls is completed first, so such a write reaches
 the core before the defaults, and the core never sees the payload change
-under a transfer. The lookup, build,
+under a transfer. A write's transfer starts at the first ``hclk`` rising edge
+after its data phase, unless an earlier CONTROL update or counter read is
+still in flight. The lookup, build,
 rename, load-store and fill ports are not affected.
 
 The first transfer may have its address phase in the first ``hclk`` cycle

@@ -875,8 +875,9 @@ Run                        Checks
                            thread 0 served and CYCLES counting on the defaults
                            until the fabric's resend
 ``+test=fabric_offsets``   ``hresetn`` at 32 offsets one to three core cycles after
-                           a launch, with the ``hclk`` phase shifted, the transfer
-                           completed before the defaults
+                           a launch, with the ``hclk`` phase shifted; a CONTROL
+                           write in flight with the counters off must reach the
+                           core before the defaults (CYCLES loses counts)
 ``+test=fault_slots``      parity faults in slots 1 to 3, in an unused slot (no
                            miss), and in the count and offset bits of a tag entry
 =========================  ==========================================================

@@ -380,9 +380,9 @@ class UopCache:
         drained = [0] * THREADS
         if self.ren_thread is None or taken:
             next_ren_thread, next_ren_uops = None, ()
-            candidates = [t for t in range(THREADS) if not flush[t]]
-            chosen = self._pick_drain(candidates)
-            if chosen is not None:
+            # The choice ignores the flush, which only cancels the load of a flushed winner
+            chosen = self._pick_drain(range(THREADS))
+            if chosen is not None and not flush[chosen]:
                 count = min(RENAME_WIDTH, len(self.queue[chosen]))
                 drained[chosen] = count
                 next_ren_thread = chosen
