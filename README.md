@@ -2,7 +2,7 @@
 
 Razgrad-UOC is the micro-op cache and the per-thread micro-op queues of a four-thread server
 core. Each cycle it picks up to two threads, looks their next lines up in four banks of tag and
-data SRAMs, and writes the hits into four queues of 16 micro-ops, from which one thread drains up
+data SRAMs, and writes the hits into four queues of 12 micro-ops, from which one thread drains up
 to six micro-ops a cycle to rename. A build port fills it, the load-store unit can clear one
 thread's lines, AHB-Lite reaches configuration and event counters, and the core's 625-bit L2
 fill bus passes through in two flop stages. It is one flat ASAP7 block at 850 MHz with eight
@@ -10,13 +10,13 @@ SRAM macros.
 
 ![Layout of run route-11](doc/images/razgrad_uoc_layout.png)
 
-**Status: signed off, frozen and ECO builds.** Run route-11, a `make signoff` from a clean
-checkout at commit f62e961, gave SIGNOFF PASS, and every project check passed on the same
-layout. The late kit update was then taken by the ECO in `eco/` on that layout (run eco-2), and
-the ECO's own configuration `signoff/razgrad_uoc_eco.toml` gave SIGNOFF PASS with the project's
-checks passing too. The RTL was frozen at commit f78e99f and changed once since, at commit
-1293676, for two cases of the second plan review (48-bit start addresses and redirect kinds).
-`signoff/pending` is empty.
+**Status: release 1.0 candidate.** The RTL was frozen again at commit 4402a6a with
+`QUEUE_DEPTH` 12 (design review rows 16 to 26). Its layout, run route-12 in the working tree,
+passes every check of the sign-off command's logic, layout, decks and timing groups and the
+testbench group. The release run, `make signoff` with the release bars from a clean clone of
+the release commit, followed by `make handoff eco-handoff`, is recorded as route-13 (frozen
+build) and eco-3 (ECO build). The table below still gives the depth-16 figures of route-11
+until that record lands.
 
 ## Targets and results
 
