@@ -119,13 +119,13 @@ MODEL_TOLERANCE_PS ?= 23.5
 # The flat reference is sign-off's netlist and parasitics. The fault entries point it at the views'
 # own netlist and parasitics, because a sign-off run empties its folder while its faults run.
 HANDOFF_FLAT_NETLIST ?= $(HANDOFF_SIGNOFF)/layout/final.v
-HANDOFF_FLAT_SPEF ?= $(HANDOFF_SIGNOFF)/parasitics/%.spef
+HANDOFF_FLAT_SPEF ?= $(HANDOFF_SIGNOFF)/parasitics/CORNER.spef
 
 .SECONDEXPANSION:
-$(HANDOFF_WORK)/flat_%.tsv: $$(HANDOFF_FLAT_NETLIST) $$(subst %,$$*,$$(HANDOFF_FLAT_SPEF)) flow/port_timing.tcl
+$(HANDOFF_WORK)/flat_%.tsv: $$(HANDOFF_FLAT_NETLIST) $$(subst CORNER,$$*,$$(HANDOFF_FLAT_SPEF)) flow/port_timing.tcl
 	mkdir -p $(HANDOFF_WORK)
 	PORTS_LIBS="$(call handoff_libs,$*)" PORTS_MODEL= PORTS_NETLIST=$(HANDOFF_FLAT_NETLIST) \
-	PORTS_SPEF=$(subst %,$*,$(HANDOFF_FLAT_SPEF)) PORTS_TSV=$@.part PORTS_WORK=$(HANDOFF_WORK) \
+	PORTS_SPEF=$(subst CORNER,$*,$(HANDOFF_FLAT_SPEF)) PORTS_TSV=$@.part PORTS_WORK=$(HANDOFF_WORK) \
 	  sta -no_splash -threads $(HANDOFF_THREADS) -exit flow/port_timing.tcl > $(HANDOFF_WORK)/flat_$*.log 2>&1 \
 	  || { grep -v '^Warning 1212' $(HANDOFF_WORK)/flat_$*.log | tail -n 20; exit 1; }
 	mv $@.part $@
