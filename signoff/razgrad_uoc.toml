@@ -131,7 +131,7 @@ needs = ["build/handoff/razgrad_uoc/razgrad_uoc.gds"]
 [[fault]]
 name = "fast_model_with_slow_figures"
 build = "python3 tests/faults/damage.py other-corner --lib build/handoff/razgrad_uoc/razgrad_uoc_FF.lib --source build/handoff/razgrad_uoc/razgrad_uoc_SS.lib"
-command = "make handoff-check-models CHECK_CORNERS=FF HANDOFF_FLAT_NETLIST=build/handoff/razgrad_uoc/razgrad_uoc.v HANDOFF_FLAT_SPEF=build/handoff/razgrad_uoc/razgrad_uoc_%.spef"
+command = "make handoff-check-models CHECK_CORNERS=FF HANDOFF_FLAT_NETLIST=build/handoff/razgrad_uoc/razgrad_uoc.v HANDOFF_FLAT_SPEF=build/handoff/razgrad_uoc/razgrad_uoc_CORNER.spef"
 says = "VIEWS FAIL: FF"
 needs = ["build/handoff/razgrad_uoc/razgrad_uoc_FF.lib", "build/handoff/razgrad_uoc/razgrad_uoc_SS.lib",
          "build/handoff/razgrad_uoc/razgrad_uoc.v", "build/handoff/razgrad_uoc/razgrad_uoc_FF.spef"]

@@ -164,7 +164,7 @@ needs = ["build/eco/handoff/razgrad_uoc/razgrad_uoc.gds"]
 [[fault]]
 name = "eco_fast_model_with_slow_figures"
 build = "python3 tests/faults/damage.py other-corner --lib build/eco/handoff/razgrad_uoc/razgrad_uoc_FF.lib --source build/eco/handoff/razgrad_uoc/razgrad_uoc_SS.lib"
-command = "make eco-handoff-check-models CHECK_CORNERS=FF HANDOFF_FLAT_NETLIST=build/eco/handoff/razgrad_uoc/razgrad_uoc.v HANDOFF_FLAT_SPEF=build/eco/handoff/razgrad_uoc/razgrad_uoc_%.spef"
+command = "make eco-handoff-check-models CHECK_CORNERS=FF HANDOFF_FLAT_NETLIST=build/eco/handoff/razgrad_uoc/razgrad_uoc.v HANDOFF_FLAT_SPEF=build/eco/handoff/razgrad_uoc/razgrad_uoc_CORNER.spef"
 says = "VIEWS FAIL: FF"
 needs = ["build/eco/kit/asap7/lib/NLDM/*", "build/eco/kit/asap7/lef/*",
          "build/eco/handoff/razgrad_uoc/razgrad_uoc_FF.lib", "build/eco/handoff/razgrad_uoc/razgrad_uoc_SS.lib",
