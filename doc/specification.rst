@@ -587,6 +587,13 @@ until trial synthesis. At 53% utilization, macros included, the core needs
 315.6 by 157.8 um. We use 316 by 158 um (52.9%). The outline is fixed at RTL
 freeze from the trial numbers.
 
+Synthesis came out larger than this estimate, so the flow sizes the die from
+the frozen netlist at 53% utilization with the macros and a 2:1 aspect. At
+depth 12 that gives 333.18 by 166.59 um, and the columns below keep their
+order and widen with it. The layout of run route-12 then holds 84,438 placed
+cells besides taps and fill (67,030 from synthesis, plus the clock tree and
+repair buffers) in 12,372 um2, 56% of the core with the macros.
+
 From west to east the core is cut into five columns.
 
 ===================  =====  ==========================================================
