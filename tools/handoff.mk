@@ -121,23 +121,26 @@ MODEL_TOLERANCE_PS ?= 23.5
 HANDOFF_FLAT_NETLIST ?= $(HANDOFF_SIGNOFF)/layout/final.v
 HANDOFF_FLAT_SPEF ?= $(HANDOFF_SIGNOFF)/parasitics/CORNER.spef
 
-.SECONDEXPANSION:
-$(HANDOFF_WORK)/flat_%.tsv: $$(HANDOFF_FLAT_NETLIST) $$(subst CORNER,$$*,$$(HANDOFF_FLAT_SPEF)) flow/port_timing.tcl
-	mkdir -p $(HANDOFF_WORK)
-	PORTS_LIBS="$(call handoff_libs,$*)" PORTS_MODEL= PORTS_NETLIST=$(HANDOFF_FLAT_NETLIST) \
-	PORTS_SPEF=$(subst CORNER,$*,$(HANDOFF_FLAT_SPEF)) PORTS_TSV=$@.part PORTS_WORK=$(HANDOFF_WORK) \
-	  sta -no_splash -threads $(HANDOFF_THREADS) -exit flow/port_timing.tcl > $(HANDOFF_WORK)/flat_$*.log 2>&1 \
-	  || { grep -v '^Warning 1212' $(HANDOFF_WORK)/flat_$*.log | tail -n 20; exit 1; }
-	mv $@.part $@
+# The flat runs are made again at every check and take no make prerequisite, so that a copy of
+# the project without the routed database can run the check on the views alone.
+define model_ports
+	rm -f $(HANDOFF_WORK)/flat_$(1).tsv $(HANDOFF_WORK)/model_$(1).tsv
+	PORTS_LIBS="$(call handoff_libs,$(1))" PORTS_MODEL= PORTS_NETLIST=$(HANDOFF_FLAT_NETLIST) \
+	PORTS_SPEF=$(subst CORNER,$(1),$(HANDOFF_FLAT_SPEF)) PORTS_TSV=$(HANDOFF_WORK)/flat_$(1).tsv \
+	PORTS_WORK=$(HANDOFF_WORK) \
+	  sta -no_splash -threads $(HANDOFF_THREADS) -exit flow/port_timing.tcl > $(HANDOFF_WORK)/flat_$(1).log 2>&1 \
+	  || { grep -v '^Warning 1212' $(HANDOFF_WORK)/flat_$(1).log | tail -n 20; echo "VIEWS FAIL: $(1) flat timing unread"; }
+	PORTS_LIBS=$(handoff_stem)_$(1).lib PORTS_MODEL=1 PORTS_NETLIST=$(handoff_stem).v \
+	PORTS_TSV=$(HANDOFF_WORK)/model_$(1).tsv PORTS_WORK=$(HANDOFF_WORK) \
+	  sta -no_splash -exit flow/port_timing.tcl > $(HANDOFF_WORK)/model_check_$(1).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/model_check_$(1).log; echo "VIEWS FAIL: $(1) model unread"; }
+endef
 
-handoff-check-models: $(foreach corner,$(CHECK_CORNERS),$(HANDOFF_WORK)/flat_$(corner).tsv)
-	for corner in $(CHECK_CORNERS); do \
-	  rm -f $(HANDOFF_WORK)/model_$$corner.tsv; \
-	  PORTS_LIBS=$(handoff_stem)_$$corner.lib PORTS_MODEL=1 PORTS_NETLIST=$(handoff_stem).v \
-	  PORTS_TSV=$(HANDOFF_WORK)/model_$$corner.tsv PORTS_WORK=$(HANDOFF_WORK) \
-	    sta -no_splash -exit flow/port_timing.tcl > $(HANDOFF_WORK)/model_check_$$corner.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_WORK)/model_check_$$corner.log; echo "VIEWS FAIL: $$corner model unread"; }; \
-	done
+handoff-check-models:
+	mkdir -p $(HANDOFF_WORK)
+	$(if $(filter SS,$(CHECK_CORNERS)),$(call model_ports,SS))
+	$(if $(filter TT,$(CHECK_CORNERS)),$(call model_ports,TT))
+	$(if $(filter FF,$(CHECK_CORNERS)),$(call model_ports,FF))
 	$(PYTHON) flow/check_timing_views.py models --corners $(CHECK_CORNERS) \
 	  --flat $(HANDOFF_WORK)/flat_CORNER.tsv --model $(HANDOFF_WORK)/model_CORNER.tsv \
 	  --tolerance-ps $(MODEL_TOLERANCE_PS) --report $(HANDOFF_WORK)/check_models.txt
@@ -157,16 +160,20 @@ define netlist_slack
 	  > $(HANDOFF_WORK)/check_netlist_$(1).log 2>&1 \
 	  || grep -v '^Warning 1212' $(HANDOFF_WORK)/check_netlist_$(1).log | tail -n 20
 	! grep -E 'not found' $(HANDOFF_WORK)/check_netlist_$(1).log || rm -f $(HANDOFF_WORK)/netlist_$(1).tsv
+	test -s $(HANDOFF_WORK)/netlist_$(1).tsv \
+	  || { grep -v '^Warning 1212' $(HANDOFF_WORK)/check_netlist_$(1).log | tail -n 5; \
+	       echo "VIEWS FAIL: netlist, parasitics or constraints unread at $(1)"; }
 endef
 
 # The first half alone (every loaded net has parasitics, every constraint matches) needs no
 # sign-off result, so the fault entries run that.
+NETLIST_VIEW_CORNERS ?= SS FF
+
 handoff-check-netlist-views:
 	mkdir -p $(HANDOFF_WORK)
-	$(call netlist_slack,SS)
-	$(call netlist_slack,FF)
-	test -s $(HANDOFF_WORK)/netlist_SS.tsv && test -s $(HANDOFF_WORK)/netlist_FF.tsv \
-	  || { echo "VIEWS FAIL: netlist, parasitics or constraints unread"; exit 1; }
+	$(if $(filter SS,$(NETLIST_VIEW_CORNERS)),$(call netlist_slack,SS))
+	$(if $(filter FF,$(NETLIST_VIEW_CORNERS)),$(call netlist_slack,FF))
+	for corner in $(NETLIST_VIEW_CORNERS); do test -s $(HANDOFF_WORK)/netlist_$$corner.tsv || exit 1; done
 
 handoff-check-netlist: handoff-check-netlist-views
 	$(PYTHON) flow/check_timing_views.py netlist \
