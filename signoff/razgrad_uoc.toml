@@ -131,7 +131,7 @@ needs = ["build/handoff/razgrad_uoc/razgrad_uoc.gds"]
 [[fault]]
 name = "fast_model_with_slow_figures"
 build = "python3 tests/faults/damage.py other-corner --lib build/handoff/razgrad_uoc/razgrad_uoc_FF.lib --source build/handoff/razgrad_uoc/razgrad_uoc_SS.lib"
-command = "make handoff-check-models CHECK_CORNERS=FF HANDOFF_FLAT_NETLIST=build/handoff/razgrad_uoc/razgrad_uoc.v HANDOFF_FLAT_SPEF=build/handoff/razgrad_uoc/razgrad_uoc_CORNER.spef"
+command = "make -s handoff-check-models CHECK_CORNERS=FF HANDOFF_FLAT_NETLIST=build/handoff/razgrad_uoc/razgrad_uoc.v HANDOFF_FLAT_SPEF=build/handoff/razgrad_uoc/razgrad_uoc_CORNER.spef"
 says = "VIEWS FAIL: FF"
 needs = ["build/handoff/razgrad_uoc/razgrad_uoc_FF.lib", "build/handoff/razgrad_uoc/razgrad_uoc_SS.lib",
          "build/handoff/razgrad_uoc/razgrad_uoc.v", "build/handoff/razgrad_uoc/razgrad_uoc_FF.spef"]
@@ -139,7 +139,6 @@ needs = ["build/handoff/razgrad_uoc/razgrad_uoc_FF.lib", "build/handoff/razgrad_
 [[fault]]
 name = "parasitics_of_a_net_missing"
 build = "python3 tests/faults/damage.py drop-net --spef build/handoff/razgrad_uoc/razgrad_uoc_FF.spef"
-command = "make handoff-check-netlist-views"
-says = "VIEWS FAIL: netlist, parasitics or constraints unread"
-needs = ["build/handoff/razgrad_uoc/razgrad_uoc.v", "build/handoff/razgrad_uoc/razgrad_uoc_func.sdc",
-         "build/handoff/razgrad_uoc/razgrad_uoc_SS.spef", "build/handoff/razgrad_uoc/razgrad_uoc_FF.spef"]
+command = "make -s handoff-check-netlist-views NETLIST_VIEW_CORNERS=FF"
+says = "VIEWS FAIL: netlist, parasitics or constraints unread at FF"
+needs = ["build/handoff/razgrad_uoc/razgrad_uoc.v", "build/handoff/razgrad_uoc/razgrad_uoc_func.sdc", "build/handoff/razgrad_uoc/razgrad_uoc_FF.spef"]

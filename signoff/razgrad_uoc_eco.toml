@@ -164,7 +164,7 @@ needs = ["build/eco/handoff/razgrad_uoc/razgrad_uoc.gds"]
 [[fault]]
 name = "eco_fast_model_with_slow_figures"
 build = "python3 tests/faults/damage.py other-corner --lib build/eco/handoff/razgrad_uoc/razgrad_uoc_FF.lib --source build/eco/handoff/razgrad_uoc/razgrad_uoc_SS.lib"
-command = "make eco-handoff-check-models CHECK_CORNERS=FF HANDOFF_FLAT_NETLIST=build/eco/handoff/razgrad_uoc/razgrad_uoc.v HANDOFF_FLAT_SPEF=build/eco/handoff/razgrad_uoc/razgrad_uoc_CORNER.spef"
+command = "make -s eco-handoff-check-models CHECK_CORNERS=FF HANDOFF_FLAT_NETLIST=build/eco/handoff/razgrad_uoc/razgrad_uoc.v HANDOFF_FLAT_SPEF=build/eco/handoff/razgrad_uoc/razgrad_uoc_CORNER.spef"
 says = "VIEWS FAIL: FF"
 needs = ["build/eco/kit/asap7/lib/NLDM/*", "build/eco/kit/asap7/lef/*",
          "build/eco/handoff/razgrad_uoc/razgrad_uoc_FF.lib", "build/eco/handoff/razgrad_uoc/razgrad_uoc_SS.lib",
@@ -173,8 +173,7 @@ needs = ["build/eco/kit/asap7/lib/NLDM/*", "build/eco/kit/asap7/lef/*",
 [[fault]]
 name = "eco_parasitics_of_a_net_missing"
 build = "python3 tests/faults/damage.py drop-net --spef build/eco/handoff/razgrad_uoc/razgrad_uoc_FF.spef"
-command = "make eco-handoff-check-netlist-views"
-says = "VIEWS FAIL: netlist, parasitics or constraints unread"
+command = "make -s eco-handoff-check-netlist-views NETLIST_VIEW_CORNERS=FF"
+says = "VIEWS FAIL: netlist, parasitics or constraints unread at FF"
 needs = ["build/eco/kit/asap7/lib/NLDM/*", "build/eco/kit/asap7/lef/*",
-         "build/eco/handoff/razgrad_uoc/razgrad_uoc.v", "build/eco/handoff/razgrad_uoc/razgrad_uoc_func.sdc",
-         "build/eco/handoff/razgrad_uoc/razgrad_uoc_SS.spef", "build/eco/handoff/razgrad_uoc/razgrad_uoc_FF.spef"]
+         "build/eco/handoff/razgrad_uoc/razgrad_uoc.v", "build/eco/handoff/razgrad_uoc/razgrad_uoc_func.sdc", "build/eco/handoff/razgrad_uoc/razgrad_uoc_FF.spef"]
