@@ -440,14 +440,26 @@ the fabric side once they are equal.
 
 Because the acknowledge copies the request instead of inverting itself, the
 channel recovers from either reset alone. After a core reset the core side
-sees any outstanding request as new and answers it. A fabric reset returns
-the request toggle to zero and the payload to a configuration transfer of the
-defaults. If the core's acknowledge is one at that time, the core side sees a
-new request, applies the defaults and answers, and the fabric side waits for
-that answer before it starts its own transfer. Neither side can take a stale
-acknowledge for a new transfer.
+sees any outstanding request as new and answers it. A fabric reset with no
+transfer in flight returns the request toggle to zero and the payload to a
+configuration transfer of the defaults. If the core's acknowledge is one at
+that time, the core side sees a new request, applies the defaults and
+answers, and the fabric side waits for that answer before it starts its own
+transfer. Neither side can take a stale acknowledge for a new transfer.
 
-The fabric side starts a transfer whenever none is in flight. A pending
+A fabric reset that finds a transfer in flight to a running core leaves the
+toggle and the payload alone, and the defaults, already marked pending, go
+out once that transfer is answered. Changing them on the reset edge would let
+the core, which may still be capturing the old payload one or two ``clk``
+edges later, take a mix of old and new bits. While the fabric side sees the
+core in reset, it drops the toggle to zero, the value the core's acknowledge
+resets to, and starts nothing, so no transfer is in flight when the core comes
+out of reset, and a fabric reset in the window before the fabric side sees
+that is harmless. At power-up both resets are asserted, so the fabric reset
+acts at once and the channel starts in a defined state.
+
+The fabric side starts a transfer whenever none is in flight and the core
+is not seen in reset. A pending
 CONTROL update goes first, so a counter read always follows a CONTROL write
 that preceded it. An update is pending after a CONTROL write, after a fabric
 reset and when the synchronized core-in-reset flag falls. It is cleared when
@@ -512,8 +524,8 @@ running, answers with ERROR what needs the core, and sends CONTROL again when
 the core leaves reset.
 
 A fabric reset alone returns CONTROL to 0x7F and marks it pending, and the
-defaults reach the core through the channel. The core keeps running on its
-old copy until they arrive.
+defaults reach the core through the channel, after any transfer that was in
+flight. The core keeps running on its old copy until they arrive.
 
 What each reset does at the ports, and when each port accepts its first
 transfer, is in the interface specification, section Resets.
