@@ -13,3 +13,5 @@ eco-1,2026-12-20,9a5210e,routed ECO of the late kit update on route-10 and sign-
 route-11,2026-12-20,f62e961,whole sign-off run from a clean checkout (make signoff; SIGNOFF PASS and every project check),112.2,0,7.8,0,0,13395,92086
 eco-2,2026-12-20,9a5210e,routed ECO of the late kit update on route-11 and whole ECO sign-off run (SIGNOFF PASS),104.3,0,11.4,0,0,13926,93985
 route-12,2026-12-20,99a323f,depth-12 layout in the working tree and sign-off by groups (all checks of logic layout decks timing pass),137.7,0,7.8,0,0,12372,84438
+route-13,2026-12-20,90a72ef,make signoff from a clean clone (frozen build; every check passes but faults: two view fault entries broken in the copy),137.7,0,7.8,0,0,12372,84438
+eco-3,2026-12-20,90a72ef,make signoff from a clean clone (ECO build; every check passes but faults: two view fault entries broken in the copy),137.2,0,12.9,0,0,12863,86305
