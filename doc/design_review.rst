@@ -228,7 +228,9 @@ commit 4402a6a and after.
        rows past the last read as zero. The depth is 12.
      - equivalence of the synthesized netlist at depth 12: EQUIVALENT in
        36 s (inconclusive with 17,476 points undecided before the fix);
-       the bench, coverage and mutants at 12; both builds signed off at 12
+       the bench, coverage and mutants at 12 (all pass); both builds from a
+       clean clone at 12 (route-13, eco-3): every check passes but the
+       faults check, on two of the project's own fault entries
    * - 17
      - Fill stage 2 loaded in the cycle the core reset asserted, so the
        fill fields changed while ``fill_out_valid`` was low. The bench's fill
@@ -311,7 +313,8 @@ commit 4402a6a and after.
      - The block takes 1% (``ir_drop_pct``), and the core's grid and the
        levels above it take 2%. The specification and the integration notes
        say so.
-     - sign-off ir at both builds, against 1%
+     - sign-off ir against 1%: 0.57% on the frozen build (route-13) and
+       0.58% on the ECO build (eco-3)
    * - 25
      - The SRAM clock lead passed its 30 to 50 ps window by 0.6 to 0.8 ps at
        TT, and nothing said what the window protected.
@@ -327,4 +330,4 @@ commit 4402a6a and after.
      - Each record of a whole run carries the worst setup path of each group
        at SS, the worst hold path at FF and the congestion summary, written
        by ``scripts/timing_excerpts.py``.
-     - the records of the closing runs
+     - the records of route-12, route-13 and eco-3

@@ -6,60 +6,124 @@ data SRAMs, and writes the hits into four queues of 12 micro-ops, from which one
 to six micro-ops a cycle to rename. A build port fills it, the load-store unit can clear one
 thread's lines, AHB-Lite reaches configuration and event counters, and the core's 625-bit L2
 fill bus passes through in two flop stages. It is one flat ASAP7 block at 850 MHz with eight
-SRAM macros.
+SRAM macros, 333.18 by 166.59 um, and ships once in each of the 64 cores of the die.
 
-![Layout of run route-11](doc/images/razgrad_uoc_layout.png)
+![Layout of the frozen build](doc/images/razgrad_uoc_layout.png)
 
-**Status: release 1.0 candidate.** The RTL was frozen again at commit 4402a6a with
-`QUEUE_DEPTH` 12 (design review rows 16 to 26). Its layout, run route-12 in the working tree,
-passes every check of the sign-off command's logic, layout, decks and timing groups and the
-testbench group. The release run, `make signoff` with the release bars from a clean clone of
-the release commit, followed by `make handoff eco-handoff`, is recorded as route-13 (frozen
-build) and eco-3 (ECO build). The table below still gives the depth-16 figures of route-11
-until that record lands.
+**Status: both builds at depth 12 built and judged, not yet signed off; release 1.0 not yet made.** The RTL was
+frozen again at commit 4402a6a with `QUEUE_DEPTH` 12. `make signoff` from a clean clone of commit
+90a72ef (runs route-13 and eco-3) passed every check of the sign-off command on both builds, the
+lock, DRC, LVS, timing, the drop and the committed views included, and every project check, but
+ended in SIGNOFF FAIL at both levels on the faults check alone: two of the project's own fault
+entries, those of the view checks, did not work in the command's copy of the project. They were
+fixed in commits 98435be and bfa3a94, after which the faults check passes 8 of 8 at both levels.
+Whole sign-off runs of both builds with the fix are the next step, and release 1.0 (`make
+signoff` with the release bars from a clean clone, then `make handoff eco-handoff`, and the tag
+`v1.0`) follows them. `signoff/pending` is empty.
 
 ## Targets and results
 
-The figures come from the whole sign-off run route-11 (`runs/route-11.rst`) unless the row
-names another run. Runs are listed in `runs/runs.csv`, and route-11's figures are the record
-baseline in `runs/signoff.csv`. The layout is flat, so there is no hierarchy for flat timing to
-judge.
+Two builds are handed over. The frozen build is the layout of the frozen RTL in the installed
+kit, and the ECO build is that layout after the late kit update, taken by ECO. The frozen
+build's figures come from run route-13 (`runs/route-13.rst`) and the ECO build's from run
+eco-3 (`runs/eco-3.rst`), both from one `make signoff` at commit 90a72ef, unless a row
+names another run. Runs are listed in `runs/runs.csv`, and the recorded figures of both builds
+are the baseline in `runs/signoff.csv`.
 
-| Target | Required | Measured | Run |
-|---|---|---|---|
-| Core clock `clk`, SS 0.63 V 100 C, 5% OCV | 850 MHz (1.176 ns) | +112.2 ps worst (func, SS) | route-11, sign-off slack |
-| Hold, FF and every corner | no negative slack | +7.8 ps worst (FF) | route-11, sign-off slack |
-| Fabric clock `hclk` | 400 MHz, asynchronous | met, both modes | route-11, sign-off slack |
-| Scan shift | 100 MHz, 32 chains | slack met in mode `shift`; 32 chains shift | route-11; `make scan-shift` |
-| Port budgets and skew at port registers | as the specification | budgets met; port skew 14.8 ps | route-11, sign-off sdc and clocks |
-| Throughput, four-thread hit workload | at least 5 micro-ops per cycle | 6.0 | `+test=workload`, sign-off bench |
-| Lookup to queue write | at most 7 cycles | 7, also after a flush or resume | `+test=latency,redirect_rank` |
-| SRAM clock lead | 30 to 50 ps ahead of the registers | 30.8 to 47.4 ps at SS and TT, 22.8 to 28.7 ps at FF (15 to 50) | route-11, `make clock-arrivals` |
-| Outline | 2:1, long edges north and south, 53% | 337.50 x 168.75 um, 53% set | `make layout-check` |
-| Signal layers | M1 to M7 | M2 to M7 used | route-11, sign-off routing |
-| SLVT share | at most 35% of cells | 1.8% | route-11, `make vt-share` |
-| Static IR drop | at most 3% per rail | 0.46% worst rail (fed over the block's M9 straps) | route-11, sign-off ir |
-| Cells | about 50,000 (ceiling 100,000) | 70,962 from synthesis | `make synth` |
-| Coverage and mutants | 90% of lines and branches | 100% lines, 100% branches, mutants 100% | route-11, sign-off coverage and mutants |
-| DRC and LVS | no class beyond a stock block's | no marker beyond the stock ones; LVS clean | route-11, sign-off drc and lvs |
+| Target | Required | Frozen build | ECO build | Run |
+|---|---|---|---|---|
+| Core clock `clk`, SS 0.63 V 100 C, 5% OCV | 850 MHz (1.176 ns) | +137.7 ps worst | +137.2 ps worst | route-13, eco-3, sign-off slack |
+| Hold, every corner | no negative slack | +7.8 ps (FF) | +12.9 ps (FF) | route-13, eco-3, sign-off slack |
+| Fabric clock `hclk` | 400 MHz, asynchronous | met, both modes | met, both modes | route-13, eco-3, sign-off slack |
+| Scan shift | 100 MHz, 32 chains | slack met in mode `shift`, 32 chains shift | the same | route-13, eco-3, `make scan-shift` |
+| Port budgets and skew at port registers | as the interface specification | met, port skew 13.6 ps | met, 14.4 ps | route-13, eco-3, sign-off sdc and clocks |
+| Throughput, four-thread hit workload | at least 5 micro-ops per cycle | 5.45 | 5.45 (same RTL) | route-13, sign-off bench (`+test=workload`) |
+| Lookup to queue write | at most 7 cycles | 7, also after a flush or resume | same RTL | route-13, `+test=latency,redirect_rank` |
+| SRAM clock lead | inside the window of each corner (specification, SRAM clock lead window) | 42.9 to 51.1 ps SS, 29.2 to 39.3 TT, 21.4 to 33.5 FF; 8.6 ps margin at least | 42.6 to 51.6, 28.7 to 40.1, 20.9 to 34.0; 8.1 ps | route-13, eco-3, `make clock-arrivals` |
+| Outline | 2:1, long edges north and south, 53% of the frozen netlist, at most 56,953.2 um2 | 333.18 x 166.59 um, 55,504 um2 | kept | route-13, `make layout-check`, sign-off goals |
+| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 | route-13, eco-3, sign-off routing |
+| SLVT share | at most 35% of cells | 2.35% | 2.30% | route-13, eco-3, `make vt-share` |
+| Static IR drop | at most 1% per rail inside the block (the block's share of 3%) | 0.57% | 0.58% | route-13, eco-3, sign-off ir |
+| Power, workload run | reported | 64.5 mW | 65.4 mW | route-13, eco-3, sign-off power |
+| Cells | about 50,000 (ceiling 100,000) | 67,030 from synthesis, 84,438 placed | 86,305 placed | route-13, eco-3, sign-off size and placement |
+| Coverage and mutants | 90% of lines and branches, 85% and 70% of mutants | 100% lines and branches, mutants 30 of 30, control 20 of 20 | same RTL | route-13, sign-off coverage and mutants |
+| DRC and LVS | no class beyond a stock block's | none beyond the stock rules, LVS clean | the same | route-13, eco-3, sign-off drc and lvs |
+| Banned cells of the late kit update | none left | 21,210 placed | 0 (23,078 changed instances listed) | eco-3, `make eco-check` |
+| Hand-off views | read back against sign-off | within tolerance (Liberty 22.3 ps of 23.5, netlist 3.5 ps) | within tolerance (21.8 ps, 5.1 ps) | route-13, eco-3, `make handoff`, `make eco-handoff` |
+
+## Queue depth and planned size
+
+`QUEUE_DEPTH` is 12. The plan's size rule takes the legal depth from 12 to 24 whose netlist comes
+nearest the planned size, as long as the reference model keeps the four-thread hit workload at
+5 micro-ops per cycle or more. Each extra row of four entries costs each queue about 1,000 cells,
+so 12 is nearest, and the model gives 5.45 micro-ops per cycle there (5.11 with rename ready on
+90% of cycles). An earlier build had gone back to depth 16 because the equivalence proof at 12
+gave no verdict. The cause was the queue's pointer states past the last entry, where the RTL read
+outside its array. Those states now read zero, and the proof at 12 passes.
+
+Synthesis gives 67,038 cells at depth 12, 14,696 of them registers, against the 50,000 of the
+requirements and the plan's corrected 65,600. The difference sits mostly in flops the first
+estimate left out: valid, owner and replacement bits kept in flops for a one-cycle invalidate,
+the queues' 48 micro-ops of 64 bits each, and the 1,250 flops of the fill bus. The
+specification gives the table by unit (section Planned size).
+
+## Closed and open
+
+Closed: design review rows 1 to 26 (`doc/design_review.rst`), each with its test or run, the RTL
+freeze at commit 4402a6a, every design check of both builds from a clean clone, and the hand-off
+views of both builds, committed in `views/` and read back against sign-off. What is still open:
+
+- The release itself. Whole sign-off runs of both builds with the fixed fault entries, then
+  `make signoff` with the release bars from a clean clone, `make handoff eco-handoff`, the record
+  and the tag `v1.0`.
+- The Liberty models read back close to their tolerance: 22.3 ps of hold at `bld_uops[23]` at SS
+  against 23.5 ps, and their clock-to-output arcs are written without the block's derates.
+- The SRAM clock lead windows are derived from one layout's slacks and rest on the fakeram7
+  model's single typical view, so they are estimates at SS and FF. The thinnest margin is 8.1 ps
+  at FF on the ECO build.
+- Design review row 18 is checked at the ports only: a zero-delay simulation can't show a mix of
+  payload bits, so the fabric run checks that a write in flight reaches the core (lost CYCLES
+  counts, at least 4 against 6 to 10 measured).
+- The pipeline Murphi model at the design's sizes never reaches a queue of 12 written micro-ops.
+  Only the scaled model does, and neither models the queue pointers.
+- The reading of "minimum drive" in the late kit update (specification, ECO readiness) awaits
+  the customer's word: the literal weakest-cell reading would ban only the hold buffers.
+- Parity errors come from a test hook in the macro models (`+sram_fault`), since no port can
+  make one.
 
 ## Test command
 
     make test
 
 It runs the testbench, coverage and mutants through the sign-off command, and the unit tests of
-the reference model and of the project's own checks. CI (`.ci/run`) runs it after synthesis,
-the flow through placement with its guards, the equivalence check of the placed netlist
-against the RTL, the early sign-off groups and the four-state run.
+the reference model, of the project's own checks and of the view checks. CI (`.ci/run`) runs it
+after synthesis, the flow through placement with its guards, the equivalence check of the placed
+netlist against the RTL, the early sign-off groups and the four-state run.
 
 ## What the project needs
 
-- The sign-off command `signoff`, which judges every result; only SIGNOFF PASS is signed off.
+- The sign-off command `signoff`, which judges every result. Only SIGNOFF PASS is signed off.
 - OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys, Verilator, KLayout and Python 3
-  with pytest.
+  with pytest and KLayout's module.
 - The synthesis, place-and-route, simulation and equivalence tools that `tools/README.rst` names,
   with their versions and the step that each one runs. Everything specific to them is in `tools/`.
 - `rumur` for `make model` (outside CI).
+
+## Make targets
+
+| Target | Result |
+|---|---|
+| `make synth` | synthesized netlist in `build/synth`, with cells and registers by unit |
+| `make layout-handoff` | routed frozen layout, DEF, GDS and netlist in `build/layout/final` |
+| `make handoff` | the frozen build's views in `build/handoff/razgrad_uoc` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of modes `func` and `shift`), each read back against sign-off |
+| `make eco-layout` | the ECO of the late kit update on the frozen layout, in `build/eco/final` |
+| `make eco-handoff` | the same views of the ECO build in `build/eco/handoff/razgrad_uoc` |
+| `make views eco-views` | copies both builds' abstracts and Liberty models into `views/`, which the sign-off command compares with those just built |
+| `make signoff` | everything above from a clean checkout, with both sign-off runs and every project check |
+| `make checks`, `make eco-checks` | four-state run, scan shift, SLVT share and SRAM clock lead of each build |
+| `make layout-check` | the floorplan check |
+| `make pin-table` | the pin list of `doc/integration.rst` |
+| `make model` | the two Murphi models |
 
 ## Layout of the repository
 
@@ -70,35 +134,10 @@ against the RTL, the early sign-off groups and the four-state run.
 | `tb/` | the self-checking testbench |
 | `model/` | the Python reference model, its throughput study and the Murphi models |
 | `constraints/` | the SDC of modes `func` and `shift` |
-| `flow/` | floorplan, pins, power grid, scan, clock tree, routing and hand-off scripts |
-| `scripts/`, `tests/` | the project's own checks and their tests |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `flow/` | floorplan, pins, power grid, scan, clock tree, routing, hand-off and view checks |
+| `eco/` | the kit update, the routed ECO and the check of its changed instances |
+| `views/` | the committed abstracts and Liberty models of both builds |
+| `scripts/`, `tests/` | the project's own checks, the record excerpts, and their tests and faults |
+| `signoff/` | the two sign-off configurations, the locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names a particular tool |
-
-## Make targets
-
-| Target | Result |
-|---|---|
-| `make synth` | synthesized netlist in `build/synth` |
-| `make layout-handoff` | routed layout, DEF, GDS and netlist in `build/layout/final` |
-| `make handoff` | hand-off views in `build/handoff/razgrad_uoc` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) |
-| `make signoff` | everything above from a clean checkout, the sign-off command and the project's checks, for the frozen and the ECO build |
-| `make checks` | four-state run, scan shift, SLVT share, clock arrivals |
-| `make eco-layout` | the ECO of the late kit update on the frozen layout, in `build/eco/final` |
-| `make eco-handoff` | hand-off views of the ECO build in `build/eco/handoff/razgrad_uoc` |
-| `make model` | the two Murphi models |
-
-## Open items
-
-- The ECO build under the updated kit (run eco-2): setup +104.3 ps at SS, hold +11.4 ps at FF,
-  no banned instance left, 25,471 changed instances listed in `build/eco/final/eco_changes.tsv`.
-  The `make signoff` that now runs both levels in one go has not yet been run from a clean
-  checkout; eco-2 ran its steps by hand on route-11's layout.
-- The drop figure feeds the supply over every M9 strap of the block. The core's own share of the
-  3% is not known here.
-- Parity errors are made by a test hook in the macro models (`+sram_fault`), since no port can
-  make one. A line whose tag carries the marker can never be repaired by a rebuild, so that run
-  redirects its thread with a flush instead.
-- The thinnest SRAM clock lead margin is 0.8 ps on route-11 and 0.6 ps on eco-2 (bank 1 tag
-  macro at TT), so a later change of the tree can put a pin outside its window again.
