@@ -285,3 +285,29 @@ throughput are checked only by the reference model's tests and throughput run,
 not by these models. The ranking by miss level, and with it the case of a
 flushed thread at miss level 3 against a resumed thread at level 1, is checked
 only by the reference model's tests.
+
+At the design's sizes
+---------------------
+
+With ``QUEUE_DEPTH`` 12 the pipeline model also runs with the design's own sizes: four
+micro-ops a line, a pick of at most 8, a drain of 6 and four lines a thread, the fourth line in
+the next window. ``model.mk`` writes that copy of the model and refuses it unless every constant
+was replaced exactly once::
+
+    make model PIPELINE_SIZE=design MURPHI_THREADS=3 MURPHI_TIME_LIMIT=1500
+
+==========================  ============  ============  ========  ======
+Model                       States        Rules fired   Time      Result
+==========================  ============  ============  ========  ======
+pipeline, design sizes      15,480,091    30,181,152    305 s     no error
+protocol                    1,173,976     10,641,916    26 s      no error
+pipeline, scaled (default)  4,421,376     8,875,094     130 s     no error
+==========================  ============  ============  ========  ======
+
+Probes on copies with one invariant negated, at the design's sizes: a thread holding one line
+takes two more and fills its 12 slots (reached after 3,248 states), and room for one line stops a
+second line that wanted a free bank (41 states). A queue holding 12 written micro-ops is never
+reached in the 15.48 million states, because rename drains six micro-ops on alternate cycles
+faster than four lines a thread can fill a queue. The overflow check therefore meets a full queue
+only in the scaled model. The design-size run exceeds the five minutes of the default limit, so
+``make model`` keeps the scaled size.
