@@ -228,9 +228,10 @@ commit 4402a6a and after.
        rows past the last read as zero. The depth is 12.
      - equivalence of the synthesized netlist at depth 12: EQUIVALENT in
        36 s (inconclusive with 17,476 points undecided before the fix);
-       the bench, coverage and mutants at 12 (all pass); both builds from a
-       clean clone at 12 (route-13, eco-3): every check passes but the
-       faults check, on two of the project's own fault entries
+       the bench, coverage and mutants at 12 (all pass); both builds at 12:
+       every check but two of the project's fault entries in route-13 and
+       eco-3 from a clean clone, and SIGNOFF PASS after their fix (route-14,
+       eco-4)
    * - 17
      - Fill stage 2 loaded in the cycle the core reset asserted, so the
        fill fields changed while ``fill_out_valid`` was low. The bench's fill

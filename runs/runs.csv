@@ -15,3 +15,5 @@ eco-2,2026-12-20,9a5210e,routed ECO of the late kit update on route-11 and whole
 route-12,2026-12-20,99a323f,depth-12 layout in the working tree and sign-off by groups (all checks of logic layout decks timing pass),137.7,0,7.8,0,0,12372,84438
 route-13,2026-12-20,90a72ef,make signoff from a clean clone (frozen build; every check passes but faults: two view fault entries broken in the copy),137.7,0,7.8,0,0,12372,84438
 eco-3,2026-12-20,90a72ef,make signoff from a clean clone (ECO build; every check passes but faults: two view fault entries broken in the copy),137.2,0,12.9,0,0,12863,86305
+route-14,2026-12-20,1c9b383,whole sign-off run of the frozen build on route-13's clean-clone build (SIGNOFF PASS),137.7,0,7.8,0,0,12372,84438
+eco-4,2026-12-20,1c9b383,whole sign-off run of the ECO build on eco-3's clean-clone build (SIGNOFF PASS),137.2,0,12.9,0,0,12863,86305

@@ -10,16 +10,15 @@ SRAM macros, 333.18 by 166.59 um, and ships once in each of the 64 cores of the 
 
 ![Layout of the frozen build](doc/images/razgrad_uoc_layout.png)
 
-**Status: both builds at depth 12 built and judged, not yet signed off; release 1.0 not yet made.** The RTL was
-frozen again at commit 4402a6a with `QUEUE_DEPTH` 12. `make signoff` from a clean clone of commit
-90a72ef (runs route-13 and eco-3) passed every check of the sign-off command on both builds, the
-lock, DRC, LVS, timing, the drop and the committed views included, and every project check, but
-ended in SIGNOFF FAIL at both levels on the faults check alone: two of the project's own fault
-entries, those of the view checks, did not work in the command's copy of the project. They were
-fixed in commits 98435be and bfa3a94, after which the faults check passes 8 of 8 at both levels.
-Whole sign-off runs of both builds with the fix are the next step, and release 1.0 (`make
-signoff` with the release bars from a clean clone, then `make handoff eco-handoff`, and the tag
-`v1.0`) follows them. `signoff/pending` is empty.
+**Status: both builds signed off at depth 12; release 1.0 not yet made.** The RTL was frozen
+again at commit 4402a6a with `QUEUE_DEPTH` 12. `make signoff` from a clean clone of commit 90a72ef
+(runs route-13 and eco-3) passed every check of the sign-off command and every project check on
+both builds but the faults check, where two of the project's own view fault entries did not work
+in the command's copy of the project. With those fixed (commits 98435be and bfa3a94), whole
+sign-off runs of both builds on that clone's build at commit 1c9b383 gave SIGNOFF PASS (runs
+route-14 and eco-4). Release 1.0 (`make signoff SIGNOFF_FLAGS=--release` from a clean clone, then
+`make handoff eco-handoff`, the record and the tag `v1.0`) is the next step. `signoff/pending` is
+empty.
 
 ## Targets and results
 
@@ -73,9 +72,8 @@ Closed: design review rows 1 to 26 (`doc/design_review.rst`), each with its test
 freeze at commit 4402a6a, every design check of both builds from a clean clone, and the hand-off
 views of both builds, committed in `views/` and read back against sign-off. What is still open:
 
-- The release itself. Whole sign-off runs of both builds with the fixed fault entries, then
-  `make signoff` with the release bars from a clean clone, `make handoff eco-handoff`, the record
-  and the tag `v1.0`.
+- The release itself: `make signoff` with the release bars from a clean clone, `make handoff
+  eco-handoff`, the record and the tag `v1.0`.
 - The Liberty models read back close to their tolerance: 22.3 ps of hold at `bld_uops[23]` at SS
   against 23.5 ps, and their clock-to-output arcs are written without the block's derates.
 - The SRAM clock lead windows are derived from one layout's slacks and rest on the fakeram7
