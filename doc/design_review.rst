@@ -231,7 +231,8 @@ commit 4402a6a and after.
        the bench, coverage and mutants at 12 (all pass); both builds at 12:
        every check but two of the project's fault entries in route-13 and
        eco-3 from a clean clone, and SIGNOFF PASS after their fix (route-14,
-       eco-4)
+       eco-4) and under the release bars from a clean clone (release 1.0,
+       route-15 and eco-5)
    * - 17
      - Fill stage 2 loaded in the cycle the core reset asserted, so the
        fill fields changed while ``fill_out_valid`` was low. The bench's fill

@@ -27,6 +27,12 @@ ECO      ``make signoff``,     ``signoff/razgrad_uoc_``   ``make eco-handoff``,
 =======  ====================  =========================  ==========================
 
 The README gives each build's sign-off result and the run that made it.
+Release 1.0 (commit a34c0e7, tag ``v1.0``, runs route-15 and eco-5) built
+both layouts again from a clean clone: the frozen DEF is route-12's and the
+ECO DEF eco-3's, byte for byte, and the abstracts and Liberty models are the
+ones committed in ``views/``, so the figures below, read on route-12 and
+eco-3, are those of the release. The sha256 of every hand-off file of the release is in its record
+(``runs/release-1.0.rst``, section Views).
 
 Pins and floorplan
 ==================

@@ -602,7 +602,8 @@ freeze from the trial numbers.
 Synthesis came out larger than this estimate, so the flow sizes the die from
 the frozen netlist at 53% utilization with the macros and a 2:1 aspect. At
 depth 12 that gives 333.18 by 166.59 um, and the columns below keep their
-order and widen with it. The layout of run route-12 then holds 84,438 placed
+order and widen with it. The layout of run route-12, which release 1.0 (run
+route-15) rebuilt to the same DEF, holds 84,438 placed
 cells besides taps and fill (67,030 from synthesis, plus the clock tree and
 repair buffers) in 12,372 um2, 56% of the core with the macros.
 
@@ -782,7 +783,8 @@ on the frozen database that keeps the outline, pins, macros and power grid.
 
 The frozen block keeps setup margin at SS for the 10% rise in wire
 capacitance and keeps local density below about 70%, so the ECO can be done
-by cell swaps and local repair. The depth-12 layout (route-12) has +137.7 ps
+by cell swaps and local repair. The depth-12 layout (route-12, rebuilt to the
+same DEF by release 1.0) has +137.7 ps
 of setup at SS, and its standard cells fill at most 61.4% of the free area of
 any 10 um bin (99th percentile 60.3%, mean 32.9%, ``scripts/local_density.py``
 with filler and decap cells left out). After the ECO the densest bin holds
@@ -804,7 +806,8 @@ the coupling and fringe capacitance of every M1 to M7 wire rises by 10%, and
 so does the capacitance of M1 to M7 and of the wire estimates in the layer
 RC. Resistance and M8 and M9 stay as they were.
 
-In the frozen layout at depth 12 (route-12) the ban hits 21,210 instances:
+In the frozen layout at depth 12 (route-12, and release 1.0) the ban hits
+21,210 instances:
 13,973 ``INVx1``, 7,080 ``BUFx2`` (5,030 of them hold buffers) and 157 ``HB``
 hold buffers. No SLVT sequential cell is placed. Each banned inverter or buffer becomes the smallest
 allowed cell of its family and flavour (``INVx1`` becomes ``INVx2`` and
@@ -973,6 +976,23 @@ to 23. Synthesis gives 67,038 cells, 14,696 of them registers, and 53%
 utilization with the macros gives a die of 333.18 by 166.59 um (55,504 um2).
 From the freeze on, a change to the RTL needs a reason from a report, a review
 or a failing test.
+
+Release 1.0
+===========
+
+Release 1.0 is commit a34c0e7, tagged ``v1.0``. ``make signoff`` with the
+sign-off command's release bars, from a clean clone of that commit with an
+empty ``HOME`` and an empty build folder, gave SIGNOFF PASS for the frozen
+build (run route-15, 31 checks passed) and for the ECO build (run eco-5, 32
+passed), with an empty pending list and every project check passing, and
+``make handoff eco-handoff`` wrote and read back both builds' views. The
+frozen DEF is the one of route-12 and route-13, byte for byte, and every
+figure equals the recorded baseline of route-13 and eco-3: setup +137.7 and
++137.2 ps at SS, hold +7.8 and +12.9 ps at FF, static drop 0.57% and 0.58%,
+64.5 and 65.4 mW, 84,438 and 86,305 placed cells. The committed abstracts
+and Liberty models equal the ones that this run built. The record, with the
+report excerpts and the weaknesses that no check fails, is
+``runs/release-1.0.rst``.
 
 References
 ==========

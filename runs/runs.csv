@@ -17,3 +17,5 @@ route-13,2026-12-20,90a72ef,make signoff from a clean clone (frozen build; every
 eco-3,2026-12-20,90a72ef,make signoff from a clean clone (ECO build; every check passes but faults: two view fault entries broken in the copy),137.2,0,12.9,0,0,12863,86305
 route-14,2026-12-20,1c9b383,whole sign-off run of the frozen build on route-13's clean-clone build (SIGNOFF PASS),137.7,0,7.8,0,0,12372,84438
 eco-4,2026-12-20,1c9b383,whole sign-off run of the ECO build on eco-3's clean-clone build (SIGNOFF PASS),137.2,0,12.9,0,0,12863,86305
+route-15,2026-12-20,a34c0e7,release 1.0: make signoff --release from a clean clone (frozen build; SIGNOFF PASS),137.7,0,7.8,0,0,12372,84438
+eco-5,2026-12-20,a34c0e7,release 1.0: make signoff --release from a clean clone (ECO build; SIGNOFF PASS),137.2,0,12.9,0,0,12863,86305

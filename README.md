@@ -10,45 +10,44 @@ SRAM macros, 333.18 by 166.59 um, and ships once in each of the 64 cores of the 
 
 ![Layout of the frozen build](doc/images/razgrad_uoc_layout.png)
 
-**Status: both builds signed off at depth 12; release 1.0 not yet made.** The RTL was frozen
-again at commit 4402a6a with `QUEUE_DEPTH` 12. `make signoff` from a clean clone of commit 90a72ef
-(runs route-13 and eco-3) passed every check of the sign-off command and every project check on
-both builds but the faults check, where two of the project's own view fault entries did not work
-in the command's copy of the project. With those fixed (commits 98435be and bfa3a94), whole
-sign-off runs of both builds on that clone's build at commit 1c9b383 gave SIGNOFF PASS (runs
-route-14 and eco-4). Release 1.0 (`make signoff SIGNOFF_FLAGS=--release` from a clean clone, then
-`make handoff eco-handoff`, the record and the tag `v1.0`) is the next step. `signoff/pending` is
-empty.
+**Status: release 1.0, at commit a34c0e7 (tag `v1.0`).** `make signoff SIGNOFF_FLAGS=--release`
+from a clean clone of commit a34c0e7, with an empty `HOME` and an empty build folder, gave SIGNOFF
+PASS at both levels under the release bars, with every project check passing, and `make handoff
+eco-handoff` on the same clone wrote and read back both builds' views (runs route-15 and eco-5,
+record `runs/release-1.0.rst`). The RTL is the one frozen at commit 4402a6a with `QUEUE_DEPTH`
+12. `signoff/pending` is empty. The weaknesses that no check fails are listed under Closed and
+open.
 
 ## Targets and results
 
 Two builds are handed over. The frozen build is the layout of the frozen RTL in the installed
 kit, and the ECO build is that layout after the late kit update, taken by ECO. The frozen
-build's figures come from run route-13 (`runs/route-13.rst`) and the ECO build's from run
-eco-3 (`runs/eco-3.rst`), both from one `make signoff` at commit 90a72ef, unless a row
-names another run. Runs are listed in `runs/runs.csv`, and the recorded figures of both builds
-are the baseline in `runs/signoff.csv`.
+build's figures come from run route-15 and the ECO build's from run eco-5, the two halves of
+release 1.0 (`runs/release-1.0.rst`, one `make signoff --release` at commit a34c0e7), unless a
+row names another run. Every figure of those runs equals the recorded baseline of route-13 and
+eco-3 in `runs/signoff.csv` (the sign-off command's record check, 16 of 16 at each level). Runs
+are listed in `runs/runs.csv`.
 
 | Target | Required | Frozen build | ECO build | Run |
 |---|---|---|---|---|
-| Core clock `clk`, SS 0.63 V 100 C, 5% OCV | 850 MHz (1.176 ns) | +137.7 ps worst | +137.2 ps worst | route-13, eco-3, sign-off slack |
-| Hold, every corner | no negative slack | +7.8 ps (FF) | +12.9 ps (FF) | route-13, eco-3, sign-off slack |
-| Fabric clock `hclk` | 400 MHz, asynchronous | met, both modes | met, both modes | route-13, eco-3, sign-off slack |
-| Scan shift | 100 MHz, 32 chains | slack met in mode `shift`, 32 chains shift | the same | route-13, eco-3, `make scan-shift` |
-| Port budgets and skew at port registers | as the interface specification | met, port skew 13.6 ps | met, 14.4 ps | route-13, eco-3, sign-off sdc and clocks |
-| Throughput, four-thread hit workload | at least 5 micro-ops per cycle | 5.45 | 5.45 (same RTL) | route-13, sign-off bench (`+test=workload`) |
-| Lookup to queue write | at most 7 cycles | 7, also after a flush or resume | same RTL | route-13, `+test=latency,redirect_rank` |
-| SRAM clock lead | inside the window of each corner (specification, SRAM clock lead window) | 42.9 to 51.1 ps SS, 29.2 to 39.3 TT, 21.4 to 33.5 FF; 8.6 ps margin at least | 42.6 to 51.6, 28.7 to 40.1, 20.9 to 34.0; 8.1 ps | route-13, eco-3, `make clock-arrivals` |
-| Outline | 2:1, long edges north and south, 53% of the frozen netlist, at most 56,953.2 um2 | 333.18 x 166.59 um, 55,504 um2 | kept | route-13, `make layout-check`, sign-off goals |
-| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 | route-13, eco-3, sign-off routing |
-| SLVT share | at most 35% of cells | 2.35% | 2.30% | route-13, eco-3, `make vt-share` |
-| Static IR drop | at most 1% per rail inside the block (the block's share of 3%) | 0.57% | 0.58% | route-13, eco-3, sign-off ir |
-| Power, workload run | reported | 64.5 mW | 65.4 mW | route-13, eco-3, sign-off power |
-| Cells | about 50,000 (ceiling 100,000) | 67,030 from synthesis, 84,438 placed | 86,305 placed | route-13, eco-3, sign-off size and placement |
-| Coverage and mutants | 90% of lines and branches, 85% and 70% of mutants | 100% lines and branches, mutants 30 of 30, control 20 of 20 | same RTL | route-13, sign-off coverage and mutants |
-| DRC and LVS | no class beyond a stock block's | none beyond the stock rules, LVS clean | the same | route-13, eco-3, sign-off drc and lvs |
-| Banned cells of the late kit update | none left | 21,210 placed | 0 (23,078 changed instances listed) | eco-3, `make eco-check` |
-| Hand-off views | read back against sign-off | within tolerance (Liberty 22.3 ps of 23.5, netlist 3.5 ps) | within tolerance (21.8 ps, 5.1 ps) | route-13, eco-3, `make handoff`, `make eco-handoff` |
+| Core clock `clk`, SS 0.63 V 100 C, 5% OCV | 850 MHz (1.176 ns) | +137.7 ps worst | +137.2 ps worst | route-15, eco-5, sign-off slack |
+| Hold, every corner | no negative slack | +7.8 ps (FF) | +12.9 ps (FF) | route-15, eco-5, sign-off slack |
+| Fabric clock `hclk` | 400 MHz, asynchronous | met, both modes | met, both modes | route-15, eco-5, sign-off slack |
+| Scan shift | 100 MHz, 32 chains | slack met in mode `shift`, 32 chains shift | the same | route-15, eco-5, `make scan-shift` |
+| Port budgets and skew at port registers | as the interface specification | met, port skew 13.6 ps | met, 14.4 ps | route-15, eco-5, sign-off sdc and clocks |
+| Throughput, four-thread hit workload | at least 5 micro-ops per cycle | 5.45 | 5.45 (same RTL) | route-15, sign-off bench (`+test=workload`) |
+| Lookup to queue write | at most 7 cycles | 7, also after a flush or resume | same RTL | route-15, `+test=latency,redirect_rank` |
+| SRAM clock lead | inside the window of each corner (specification, SRAM clock lead window) | 42.9 to 51.1 ps SS, 29.2 to 39.3 TT, 21.4 to 33.5 FF; 8.6 ps margin at least | 42.6 to 51.6, 28.7 to 40.1, 20.9 to 34.0; 8.1 ps | route-15, eco-5, `make clock-arrivals` |
+| Outline | 2:1, long edges north and south, 53% of the frozen netlist, at most 56,953.2 um2 | 333.18 x 166.59 um, 55,504 um2 | kept | route-15, `make layout-check`, sign-off goals |
+| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 | route-15, eco-5, sign-off routing |
+| SLVT share | at most 35% of cells | 2.35% | 2.30% | route-15, eco-5, `make vt-share` |
+| Static IR drop | at most 1% per rail inside the block (the block's share of 3%) | 0.57% | 0.58% | route-15, eco-5, sign-off ir |
+| Power, workload run | reported | 64.5 mW | 65.4 mW | route-15, eco-5, sign-off power |
+| Cells | about 50,000 (ceiling 100,000) | 67,030 from synthesis, 84,438 placed | 86,305 placed | route-15, eco-5, sign-off size and placement |
+| Coverage and mutants | 90% of lines and branches, 85% and 70% of mutants | 100% lines and branches, mutants 30 of 30, control 20 of 20 | same RTL | route-15, sign-off coverage and mutants |
+| DRC and LVS | no class beyond a stock block's | none beyond the stock rules, LVS clean | the same | route-15, eco-5, sign-off drc and lvs |
+| Banned cells of the late kit update | none left | 21,210 placed | 0 (23,078 changed instances listed) | eco-5, `make eco-check` |
+| Hand-off views | read back against sign-off | within tolerance (Liberty 22.3 ps of 23.5, netlist 3.5 ps) | within tolerance (21.8 ps, 5.1 ps) | route-15, eco-5, `make handoff`, `make eco-handoff` |
 
 ## Queue depth and planned size
 
@@ -69,11 +68,11 @@ specification gives the table by unit (section Planned size).
 ## Closed and open
 
 Closed: design review rows 1 to 26 (`doc/design_review.rst`), each with its test or run, the RTL
-freeze at commit 4402a6a, every design check of both builds from a clean clone, and the hand-off
-views of both builds, committed in `views/` and read back against sign-off. What is still open:
+freeze at commit 4402a6a, release 1.0 (both builds SIGNOFF PASS under the release bars from a
+clean clone, with every project check), and the hand-off views of both builds, committed in
+`views/` and read back against sign-off. Nothing is on the pending list. What is still open,
+none of it failing a check:
 
-- The release itself: `make signoff` with the release bars from a clean clone, `make handoff
-  eco-handoff`, the record and the tag `v1.0`.
 - The Liberty models read back close to their tolerance: 22.3 ps of hold at `bld_uops[23]` at SS
   against 23.5 ps, and their clock-to-output arcs are written without the block's derates.
 - The SRAM clock lead windows are derived from one layout's slacks and rest on the fakeram7
