@@ -20,7 +20,7 @@ ASAP7_LEFS := $(addprefix $(ASAP7_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t
 # The final layout, as the sign-off configuration names it
 FINAL_DEF ?= build/layout/final/6_final.def
 
-.PHONY: checks xprop scan-shift vt-share clock-arrivals
+.PHONY: checks xprop scan-shift vt-share clock-arrivals banned-cells
 
 # Every check runs even after one fails, and make then fails.
 checks:
@@ -72,6 +72,10 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_DIR)/cells.v
 	  grep -E 'SCAN (PASS|FAIL)' $$log || tail -n 20 $$log; \
 	  grep -q '^SCAN PASS' $$log && exit $$status; exit 1
 
+# No cell that the late kit update bans, for a layout under the updated kit (ASAP7_DIR)
+banned-cells:
+	$(PYTHON) scripts/check_banned_cells.py --def $(FINAL_DEF) --banned $(ASAP7_DIR)/banned_cells.txt
+
 # SLVT share of the standard cells
 VT_DEF ?= $(FINAL_DEF)
 VT_MAX_PCT ?= 35
@@ -109,10 +113,11 @@ $(CLOCK_DIR)/%.csv: FORCE
 CLOCK_LEAD_SS ?= -37.3 152.3
 CLOCK_LEAD_TT ?= -5.9 159.5
 CLOCK_LEAD_FF ?= 12.8 163.6
+CLOCK_PERIOD_PS ?= 1176
 
 clock-arrivals: $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(corner).csv)
 	$(PYTHON) scripts/check_clock_arrivals.py --arrivals $^ --corners $(CLOCK_CORNERS) \
-	  --clock clk --period-ps 1176 --macros 8 \
+	  --clock clk --period-ps $(CLOCK_PERIOD_PS) --macros 8 \
 	  $(foreach corner,$(CLOCK_CORNERS),--lead-ps $(corner) $(CLOCK_LEAD_$(corner)))
 
 .PHONY: FORCE

@@ -2,6 +2,9 @@
 
 set out_dir $::env(SYNTH_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
+if {[info exists ::env(SYNTH_PLATFORM)]} {
+    set platform $::env(SYNTH_PLATFORM)
+}
 file mkdir $out_dir
 
 # Libraries
@@ -21,7 +24,19 @@ flow_source $platform/setRC.tcl
 # Barred cells
 # The platform's fractional drives crowd the pins. Flops stay on rising-edge DFFHQN, which has a
 # scan twin (SDFH), and DFFHQx4 has none. Latches, falling-edge flops and scan flops are left out.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* SDF*}
+set barred {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFL* DHL* DLL* SDF*}
+
+# A build under the late kit update never uses the cells that the update bans.
+if {[info exists ::env(SYNTH_BANNED)]} {
+    set listing [open $::env(SYNTH_BANNED)]
+    foreach line [split [read $listing] \n] {
+        if {[string trim $line] ne ""} {
+            lappend barred [lindex [split $line \t] 0]
+        }
+    }
+    close $listing
+}
+set_dont_use $barred
 
 # Design rules
 # Registers are kept one to one with the RTL, with the RTL's polarity, so that the register-level
