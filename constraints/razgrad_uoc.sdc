@@ -12,12 +12,23 @@ if {$mode ni {func shift}} {
     error "razgrad_uoc.sdc: unknown mode '$mode', expected func or shift"
 }
 
+# Core period of the build
+# The released builds run clk at 1,176 ps and the speed grade at 1,000 ps. The build sets
+# CORE_PERIOD, as a Tcl or an environment variable, and every crossing bound follows it.
+set func_core_period 1176
+if {[info exists ::env(CORE_PERIOD)]} {
+    set func_core_period $::env(CORE_PERIOD)
+}
+if {[info exists ::CORE_PERIOD]} {
+    set func_core_period $::CORE_PERIOD
+}
+
 # Clocks
 if {$mode eq "shift"} {
     set core_period 10000
     set fabric_period 10000
 } else {
-    set core_period 1176
+    set core_period $func_core_period
     set fabric_period 2500
 }
 create_clock -name clk -period $core_period [get_ports clk]
@@ -135,13 +146,13 @@ set_output_delay {*}$fabric -min 0 [get_ports "scan_out\[$fabric_chain\]"]
 # Clock crossings
 # clk and hclk are asynchronous. Every path between them ends on a synchronizer or carries data
 # that the handshake holds stable, so each is bounded to one core period and not checked for hold.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $func_core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $func_core_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
 # Asynchronous resets
 # rst_n and hresetn assert asynchronously and are released through each domain's reset
 # synchronizer, so they are bounded to one core period and not checked for hold.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+set_max_delay $func_core_period -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]

@@ -1,4 +1,4 @@
-"""Read-back of the abstract against the routed DEF: outline, pins and obstructions."""
+"""Read-back of the abstract against the routed DEF, or against a released block's abstract."""
 
 import argparse
 import re
@@ -133,13 +133,61 @@ def edges(box, width, height):
     return "+".join(found) or "inside"
 
 
+def compare_released(size, pins, released_path, macro):
+    """Outline and pins of the abstract against those of the released block's abstract."""
+    released_size, released_pins, _ = read_lef(released_path, macro)
+    problems = []
+    if any(abs(made - given) > 0.0005 for made, given in zip(size, released_size)):
+        problems.append(f"outline {size[0]} x {size[1]} um, released {released_size[0]} x {released_size[1]} um")
+    for name in sorted(set(pins) - set(released_pins)):
+        problems.append(f"pin {name} is not in the released block")
+    for name in sorted(set(released_pins) - set(pins)):
+        problems.append(f"pin {name} of the released block is missing")
+    for name in sorted(set(pins) & set(released_pins)):
+        made, given = pins[name], released_pins[name]
+        if (made["direction"], made["use"]) != (given["direction"], given["use"]):
+            problems.append(f"pin {name} is {made['direction']} {made['use']}, released "
+                            f"{given['direction']} {given['use']}")
+        if sorted(made["shapes"]) != sorted(given["shapes"]):
+            width, height = released_size
+            made_shape = ", ".join(f"{layer} {edges(box, width, height)} {box}" for layer, box in made["shapes"][:2])
+            given_shape = ", ".join(f"{layer} {edges(box, width, height)} {box}" for layer, box in given["shapes"][:2])
+            problems.append(f"pin {name} is on {made_shape or 'nothing'}, released on {given_shape or 'nothing'}")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
-    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--def", dest="def_path")
+    parser.add_argument("--released", help="the released block's abstract, whose outline and pins this one keeps")
     parser.add_argument("--macro", default="razgrad_uoc")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
+    if bool(arguments.def_path) == bool(arguments.released):
+        parser.error("give either --def or --released")
+
+    if arguments.released:
+        try:
+            size, lef_pins, _ = read_lef(arguments.lef, arguments.macro)
+            problems = compare_released(size, lef_pins, arguments.released, arguments.macro)
+        except (OSError, ValueError, IndexError, KeyError) as error:
+            print(f"OUTLINE FAIL: can't read the abstracts: {error}")
+            return 1
+        summary = (f"{arguments.macro}: {size[0]:.3f} x {size[1]:.3f} um and {len(lef_pins)} pins "
+                   f"against the released {arguments.released}")
+        with open(arguments.report, "w") as report:
+            report.write(summary + "\n")
+            for problem in problems:
+                report.write(f"OUTLINE FAIL: {problem}\n")
+        print(summary)
+        for problem in problems[:20]:
+            print(f"OUTLINE FAIL: {problem}")
+        if problems:
+            print(f"OUTLINE FAIL: {len(problems)} differences from the released block")
+            return 1
+        print("OUTLINE PASS: outline, pin names, directions, layers and places equal the released block's")
+        return 0
 
     try:
         die, def_pins, used_layers = read_def(arguments.def_path)

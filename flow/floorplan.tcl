@@ -1,5 +1,9 @@
 # Outline, macro columns and keep-outs of the bank floorplan
 
+# The flow's timing repair at the end of this stage reads no don't-use list of its own, and would
+# otherwise move registers to other flavours and reach barred cells.
+set_dont_use $::env(DONT_USE_CELLS)
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -38,6 +42,22 @@ set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspec
 set rows [expr {int(ceil(($die_height - 2 * $margin) / $row_height))}]
 set die_height [expr {$rows * $row_height + 2 * $margin}]
 set die_width [expr {$aspect * $die_height}]
+
+# A build that must fit the released block's place in the core takes that block's outline from
+# its abstract instead, whatever its own netlist's area.
+if {[info exists ::env(RELEASED_ABSTRACT)] && $::env(RELEASED_ABSTRACT) ne ""} {
+  set abstract [open $::env(RELEASED_ABSTRACT)]
+  set found [regexp {\n\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} [read $abstract] -> width height]
+  close $abstract
+  if {!$found} {
+    utl::error FLW 904 "No SIZE in $::env(RELEASED_ABSTRACT)."
+  }
+  set die_width [expr {int(round($width * $dbu))}]
+  set die_height [expr {int(round($height * $dbu))}]
+  if {($die_height - 2 * $margin) % $row_height != 0} {
+    utl::error FLW 905 "The released outline does not hold whole rows."
+  }
+}
 set core_left $margin
 set core_bottom $margin
 set core_right [expr {$die_width - $margin}]

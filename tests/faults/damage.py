@@ -126,6 +126,25 @@ def pin_layer(arguments):
     replace(arguments.lef, text)
 
 
+def shift_pin(arguments):
+    """An abstract pin moved along its edge by a few tracks."""
+    text = open(arguments.lef).read()
+    pattern = re.compile(r"(  PIN %s\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+)" % re.escape(arguments.pin), re.S)
+
+    def moved(match):
+        x1, y1, x2, y2 = (float(value) for value in match.groups()[1:])
+        if x1 <= 0.001 or x2 >= arguments.width - 0.001:
+            y1, y2 = y1 + arguments.distance, y2 + arguments.distance
+        else:
+            x1, x2 = x1 + arguments.distance, x2 + arguments.distance
+        return match.group(1) + f"{x1:g} {y1:g} {x2:g} {y2:g}"
+
+    text, count = pattern.subn(moved, text, count=1)
+    if count != 1:
+        sys.exit(f"no pin {arguments.pin}")
+    replace(arguments.lef, text)
+
+
 def other_corner(arguments):
     """A timing model that carries another corner's figures under its own name."""
     text = open(arguments.source).read()
@@ -185,6 +204,13 @@ def main():
     command.add_argument("--pin", required=True)
     command.add_argument("--layer", required=True)
     command.set_defaults(run=pin_layer)
+
+    command = commands.add_parser("shift-pin")
+    command.add_argument("--lef", required=True)
+    command.add_argument("--pin", required=True)
+    command.add_argument("--distance", type=float, default=1.08, help="um along the pin's edge")
+    command.add_argument("--width", type=float, default=333.18, help="outline width, um")
+    command.set_defaults(run=shift_pin)
 
     command = commands.add_parser("other-corner")
     command.add_argument("--lib", required=True)
