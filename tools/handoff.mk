@@ -80,12 +80,18 @@ $(HANDOFF_WORK)/razgrad_uoc_model.sdc: constraints/razgrad_uoc.sdc
 	grep -v '^set_driving_cell' $< > $@
 	! grep -q 'set_driving_cell' $@
 
+# laypnr times the inputs of a gate that carry one signal as switching together, where sign-off
+# times each input alone. The models are written the way sign-off times. On the release 1.0
+# databases the joint timing had moved the bld_uops inputs by up to 17 ps of setup and 23 ps of
+# hold at SS (bld_uops[23] through an AO32x1 with one signal on A2 and A3).
+HANDOFF_TIMER_SETTINGS ?= set_joint_inputs 0
+
 # One session a corner, with only that corner's libraries loaded
 $(handoff_stem)_%.lib: $(HANDOFF_DB) $(handoff_stem)_%.spef $(HANDOFF_WORK)/razgrad_uoc_model.sdc \
   flow/write_timing_model.tcl
 	VIEWS_DB=$(HANDOFF_DB) VIEWS_CORNER=$* VIEWS_SPEF=$(handoff_stem)_$*.spef \
 	VIEWS_SDC=$(HANDOFF_WORK)/razgrad_uoc_model.sdc VIEWS_LIBS="$(call handoff_libs,$*)" \
-	VIEWS_OUT=$(HANDOFF_WORK)/razgrad_uoc_$*.lib \
+	VIEWS_OUT=$(HANDOFF_WORK)/razgrad_uoc_$*.lib VIEWS_TIMER_SETTINGS="$(HANDOFF_TIMER_SETTINGS)" \
 	  $(call laypnr_views,flow/write_timing_model.tcl,$(HANDOFF_WORK)/model_$*.log)
 	{ echo "/* $(handoff_header) */"; grep -v '^/\* generated-by:' $(HANDOFF_WORK)/razgrad_uoc_$*.lib; } > $@
 
@@ -111,10 +117,16 @@ handoff-check-gds:
 
 # Liberty models against flat timing of the sign-off netlist and parasitics at each corner
 # Port delays are 0 and the clocks are propagated in both runs, so each port's figure is the
-# model's arc. The models' tables, read at ideal input slew and 5 fF, stay within 18 ps of the flat
-# paths on route-11 and 19.5 ps on eco-2 (setup of lsu_l2_miss[1] at SS). The tolerance is 2% of
-# the core period, the share by which sign-off lets a slack move between recorded runs.
-MODEL_TOLERANCE_PS ?= 23.5
+# model's arc. The tolerance is 2% of the build's core period, the share by which sign-off lets a
+# slack move between recorded runs: 23.52 ps for the released builds and 20 ps for the 1,000 MHz
+# grade, which sets HANDOFF_PERIOD_PS.
+# Rebuilt from the release 1.0 databases, the models stay within 19.7 ps of flat timing on the
+# frozen build (setup of lkp_addr[78] at SS) and 14.7 ps on the ECO build (clock-to-output of
+# lkp_miss_valid[3] at SS). Nearly all of that comes from the views' parasitics: laypnr extracts
+# about 9% more wire capacitance than sign-off does, and the frozen models written from sign-off's
+# own parasitics agree within 6.6 ps.
+HANDOFF_PERIOD_PS ?= 1176
+MODEL_TOLERANCE_PERCENT ?= 2
 
 # The flat reference is sign-off's netlist and parasitics. The fault entries point it at the views'
 # own netlist and parasitics, because a sign-off run empties its folder while its faults run.
@@ -130,7 +142,7 @@ define model_ports
 	PORTS_WORK=$(HANDOFF_WORK) \
 	  sta -no_splash -threads $(HANDOFF_THREADS) -exit flow/port_timing.tcl > $(HANDOFF_WORK)/flat_$(1).log 2>&1 \
 	  || { grep -v '^Warning 1212' $(HANDOFF_WORK)/flat_$(1).log | tail -n 20; echo "VIEWS FAIL: $(1) flat timing unread"; }
-	PORTS_LIBS=$(handoff_stem)_$(1).lib PORTS_MODEL=1 PORTS_NETLIST=$(handoff_stem).v \
+	PORTS_LIBS="$(call handoff_libs,$(1)) $(handoff_stem)_$(1).lib" PORTS_MODEL=1 PORTS_NETLIST=$(handoff_stem).v \
 	PORTS_TSV=$(HANDOFF_WORK)/model_$(1).tsv PORTS_WORK=$(HANDOFF_WORK) \
 	  sta -no_splash -exit flow/port_timing.tcl > $(HANDOFF_WORK)/model_check_$(1).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_WORK)/model_check_$(1).log; echo "VIEWS FAIL: $(1) model unread"; }
@@ -143,7 +155,8 @@ handoff-check-models:
 	$(if $(filter FF,$(CHECK_CORNERS)),$(call model_ports,FF))
 	$(PYTHON) flow/check_timing_views.py models --corners $(CHECK_CORNERS) \
 	  --flat $(HANDOFF_WORK)/flat_CORNER.tsv --model $(HANDOFF_WORK)/model_CORNER.tsv \
-	  --tolerance-ps $(MODEL_TOLERANCE_PS) --report $(HANDOFF_WORK)/check_models.txt
+	  --period-ps $(HANDOFF_PERIOD_PS) --tolerance-percent $(MODEL_TOLERANCE_PERCENT) \
+	  --report $(HANDOFF_WORK)/check_models.txt
 
 # Netlist, parasitics and functional constraints: worst setup at SS and worst hold at FF against
 # sign-off. The written constraints fix each port budget against one reference register chosen
