@@ -21,8 +21,9 @@ def read_ports(path):
 
 
 def compare_models(arguments):
-    lines = [f"Liberty models against flat timing with the sign-off parasitics, "
-             f"tolerance {arguments.tolerance_ps:g} ps", ""]
+    tolerance_ps = arguments.period_ps * arguments.tolerance_percent / 100.0
+    lines = [f"Liberty models against flat timing with the sign-off parasitics, tolerance {tolerance_ps:.2f} ps "
+             f"({arguments.tolerance_percent:g}% of the {arguments.period_ps:g} ps core period)", ""]
     problems = []
     for corner in arguments.corners:
         flat_path = arguments.flat.replace("CORNER", corner)
@@ -48,7 +49,7 @@ def compare_models(arguments):
                     untimed += 1
                     continue
                 difference = float(figure) - float(reference)
-                if abs(difference) > arguments.tolerance_ps:
+                if abs(difference) > tolerance_ps:
                     problems.append(f"{corner} {port} {quantity}: {figure} ps in the model, {reference} ps flat")
                 if abs(difference) > abs(largest.get(quantity, (0.0,))[0]):
                     largest[quantity] = (difference, port, reference, figure)
@@ -106,7 +107,8 @@ def main():
     models.add_argument("--corners", nargs="+", required=True)
     models.add_argument("--flat", required=True, help="port figures of the flat run, CORNER for the corner")
     models.add_argument("--model", required=True, help="port figures of the model, CORNER for the corner")
-    models.add_argument("--tolerance-ps", type=float, required=True)
+    models.add_argument("--period-ps", type=float, required=True, help="core period of the build")
+    models.add_argument("--tolerance-percent", type=float, required=True, help="share of the period")
     netlist = commands.add_parser("netlist")
     netlist.add_argument("--measured", required=True, help="worst slacks of the views, CORNER for the corner")
     netlist.add_argument("--signoff", required=True, help="sign-off sta.tsv, CORNER for the corner")

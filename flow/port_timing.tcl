@@ -52,7 +52,19 @@ dict for {clock period} $periods {
 set_propagated_clock [all_clocks]
 set_clock_groups -asynchronous -group clk -group hclk
 set_case_analysis 0 [get_ports scan_en]
+
+# Sign-off's drivers, loads and derates, in both runs
+# In the model the derates fall on the clock-to-output arcs alone, which carry none of their own
+# because the top level derates them as it derates its cells. The setup and hold arcs already hold
+# the block's derates, and a delay derate leaves timing checks alone.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x256}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x256}]
 
 # AHB-Lite and the fabric's scan chain 31 are on hclk, every other port on clk
 set skipped {clk hclk rst_n hresetn}
@@ -112,21 +124,7 @@ proc port_figures {ports directions} {
   return $lines
 }
 
-# The model carries the on-chip variation derates in its setup and hold arcs but not in its
-# clock-to-output arcs (seen on route-11 at SS: inputs agree with the derated flat timing within
-# 18 ps, outputs with the plain one within 10 ps), so the flat figures are taken the same way.
-if {$::env(PORTS_MODEL) eq ""} {
-  set lines [port_figures $ports output]
-  set_timing_derate -early -cell_delay 0.95
-  set_timing_derate -late -cell_delay 1.05
-  set_timing_derate -early -net_delay 0.95
-  set_timing_derate -late -net_delay 1.05
-  set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x256}]
-  set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x256}]
-  set lines [concat [port_figures $ports input] $lines]
-} else {
-  set lines [port_figures $ports {input output}]
-}
+set lines [port_figures $ports {input output}]
 
 set file [open $::env(PORTS_TSV) w]
 puts $file "port\tdirection\tclock\tlate_ps\tearly_ps"

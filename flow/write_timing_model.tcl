@@ -11,6 +11,9 @@ foreach lib $::env(VIEWS_LIBS) {
 read_db $::env(VIEWS_DB)
 read_spef $::env(VIEWS_SPEF)
 
+# Timer settings of the tool that runs this script, from the make include
+eval $::env(VIEWS_TIMER_SETTINGS)
+
 # The constraints come without their driving cells, so that no driver on the clock port is
 # counted into the arcs. The top level drives the port itself.
 set ::clock_tree_built 1

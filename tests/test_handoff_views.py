@@ -48,10 +48,10 @@ def write_ports(path, rows):
     path.write_text(HEADER + "".join("\t".join(row) + "\n" for row in rows))
 
 
-def models(tmp_path, corners=("SS",)):
+def models(tmp_path, corners=("SS",), period="1000"):
     return run(["flow/check_timing_views.py", "models", "--corners", *corners,
                 "--flat", tmp_path / "flat_CORNER.tsv", "--model", tmp_path / "model_CORNER.tsv",
-                "--tolerance-ps", "20", "--report", tmp_path / "models.txt"])
+                "--period-ps", period, "--tolerance-percent", "2", "--report", tmp_path / "models.txt"])
 
 
 def test_models(tmp_path):
@@ -64,8 +64,23 @@ def test_models(tmp_path):
                                            ("hburst[0]", "input", "hclk", "none", "none")])
     good = models(tmp_path)
     assert good.returncode == 0, good.stdout
+    assert "tolerance 20.00 ps (2% of the 1000 ps core period)" in good.stdout
     assert "largest clock-to-output difference -9.30 ps at ren_valid[0]" in good.stdout
     assert "largest clock-to-output difference" in (tmp_path / "models.txt").read_text()
+
+    # 21 ps of hold passes at the released period and fails at the speed grade's
+    late_hold = tmp_path / "late_hold"
+    late_hold.mkdir()
+    write_ports(late_hold / "flat_SS.tsv", flat)
+    write_ports(late_hold / "model_SS.tsv", [("lkp_valid[0]", "input", "clk", "150.00", "230.93"),
+                                            ("ren_valid[0]", "output", "clk", "491.00", "480.00"),
+                                            ("hburst[0]", "input", "hclk", "none", "none")])
+    released = models(late_hold, period="1176")
+    assert released.returncode == 0, released.stdout
+    assert "tolerance 23.52 ps (2% of the 1176 ps core period)" in released.stdout
+    grade = models(late_hold)
+    assert grade.returncode == 1
+    assert "VIEWS FAIL: SS lkp_valid[0] hold: 230.93 ps in the model, 209.93 ps flat" in grade.stdout
 
     # The fast model with the slow clock-to-output, and a port that lost its arcs
     write_ports(tmp_path / "flat_FF.tsv", flat)
