@@ -40,9 +40,9 @@ early: layout-place
 grade-early: grade-synth
 	$(SIGNOFF) run $(GRADE_CONFIG) --early $(grade_netlist) -j 2 --out build/signoff/grade_early
 
-# What CI runs after the bench: the flow through placement, its checks and equivalence, and the
-# speed grade's early sign-off
-ci-flow: layout-check eq-placed early grade-early
+# What CI runs after the bench: the flow through placement, its checks and equivalence. CI runs
+# grade-early beside it.
+ci-flow: layout-check eq-placed early
 
 # The whole sign-off from a clean checkout: synthesis, layout to GDS and its hand-off views, the
 # sign-off command and the project's own checks, then the ECO of the late kit update on that

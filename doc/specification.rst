@@ -501,6 +501,12 @@ Every crossing and asynchronous input has a maximum delay of one core period,
 1,176 ps, instead of a false path, so the stable-data assumption above is
 checked by timing. The reset inputs are asynchronous to both clocks.
 
+The speed grade runs ``clk`` at 1,000 ps in ``func`` and keeps everything else
+in the table. One SDC serves every build: it takes the core period from
+``CORE_PERIOD`` (1,176 ps when unset), and the crossing bounds follow it, so
+they are 1,000 ps in the grade. The port budgets stay in ps, because the
+neighbours' own delays do not shrink with the clock.
+
 Resets
 ======
 
