@@ -11,7 +11,8 @@ read_verilog $views/$design.v
 link_design $design
 
 # Every net with a load must find its parasitics in the file. Outputs that drive nothing (the
-# carry of some adders, the unused bits of a tag row) have no wire and are passed over.
+# carry of some adders, the unused bits of a tag row) have no wire, or no net at all, and are
+# passed over.
 read_spef $views/${design}_$corner.spef
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -22,7 +23,10 @@ foreach line [split $report "\n"] {
   if {$name eq "" || [string match Found* $name]} {
     continue
   }
-  set net [get_nets -of_objects [get_pins $name]]
+  set net [get_nets -quiet -of_objects [get_pins $name]]
+  if {$net in {"" NULL}} {
+    continue
+  }
   if {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
     puts "no parasitics: $name"
     incr missing
