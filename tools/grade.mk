@@ -105,10 +105,11 @@ grade-outline:
 	  --released views/frozen/razgrad_uoc.lef --report $(GRADE_WORK)/handoff_work/check_outline.txt
 
 # Project checks on the grade: no banned cell, scan shift, SLVT share and clock arrivals, the
-# last with the parasitics of the grade's sign-off run and its own lead windows
-GRADE_CLOCK_LEAD_SS ?= -37.3 152.3
-GRADE_CLOCK_LEAD_TT ?= -5.9 159.5
-GRADE_CLOCK_LEAD_FF ?= 12.8 163.6
+# last with the parasitics of the grade's sign-off run and its own lead windows, derived from
+# the SRAM pin slacks of run grade-3 (Specification, Speed grade 1000) and rounded inward
+GRADE_CLOCK_LEAD_SS ?= -34.0 139.0
+GRADE_CLOCK_LEAD_TT ?= -6.0 158.5
+GRADE_CLOCK_LEAD_FF ?= 13.1 163.3
 
 grade_checks := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
   CORE_PERIOD=$(GRADE_PERIOD_PS) CLOCK_PERIOD_PS=$(GRADE_PERIOD_PS) \
