@@ -77,6 +77,16 @@ proc worst_slack_of {side args} {
       set pin [get_full_name [get_property $end endpoint]]
     }
   }
+  # At TT every one of the worst few paths into two tag macros' write data was the
+  # read-modify-write, so the registers and inputs are asked for by name there. It is slow, and
+  # needed only where the quick query leaves nothing.
+  if {$worst eq "" && [lsearch -exact $args -to] >= 0} {
+    foreach end [find_timing_paths -path_delay $side -from [concat $::registers [all_inputs -no_clocks]] \
+                   -group_path_count 1 -endpoint_path_count 1 {*}$args] {
+      set worst [get_property $end slack]
+      set pin [get_full_name [get_property $end endpoint]]
+    }
+  }
   if {$worst eq ""} {
     return [list none -]
   }
