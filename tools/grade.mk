@@ -133,4 +133,5 @@ $(grade_check_targets):
 .PHONY: grade-check
 grade-check: grade-place
 	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk \
-	  --def $(grade_results)/3_5_place_dp.def --lef $(layout_lefs)
+	  --def $(grade_results)/3_5_place_dp.def --lef $(layout_lefs) \
+	  $(if $(wildcard $(grade_final)/6_final.def),--routed-def $(grade_final)/6_final.def)

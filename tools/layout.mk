@@ -81,9 +81,12 @@ layout-final-picture: layout-handoff
 	PICTURE_DEF=$(layout_final)/6_final.def PICTURE_FILE=$(layout_final)/6_final.png \
 	$(OPENROAD) -no_init -no_splash -exit flow/picture.tcl
 
+# With FLOORPLAN_ROUTED_DEF the check also counts the wires across each channel of the routed
+# layout. CI runs it before routing, without one.
 layout-check: layout-place
 	python3 scripts/check_floorplan.py --config flow/config.mk \
-	  --def $(layout_results)/3_5_place_dp.def --lef $(layout_lefs)
+	  --def $(layout_results)/3_5_place_dp.def --lef $(layout_lefs) \
+	  $(if $(FLOORPLAN_ROUTED_DEF),--routed-def $(FLOORPLAN_ROUTED_DEF))
 
 layout-picture: layout-place
 	QT_QPA_PLATFORM=offscreen \
