@@ -333,3 +333,131 @@ commit 4402a6a and after.
        at SS, the worst hold path at FF and the congestion summary, written
        by ``scripts/timing_excerpts.py``.
      - the records of route-12, route-13 and eco-3
+
+Review of release 1.0 and the speed grade plan
+==============================================
+
+Release 1.0 was read against the requirements, and the plan for the 1,000 MHz
+speed grade was reviewed before the grade was built. Rows 27 to 31 come from
+the reading of the release and rows 32 to 36 from the review of the plan. Each
+was then turned into a check, a flow run or a change to the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - The specification's floorplan gave the plan's columns (20, 92, 40, 92
+       and 72 um, 316 um in all) on a die 333.18 um wide, so nobody could
+       check the centre channel against the 625 fill wires, or a pair
+       channel's fill, on the layout that ships.
+     - minor
+     - The floorplan check prints the as-built width and cell fill of every
+       column, and with the routed DEF the nets and wires that cross each
+       channel and macro column against their tracks and the plan. The
+       specification gives them for release 1.0 and for the grade.
+     - the floorplan check on route-15 and eco-5 (centre channel 44.08 um,
+       733 to 1,223 nets a line, M7 71% used at the busiest line) and on
+       grade-3 (the same columns, M7 74.9%); it fails on a routed DEF that
+       it can't read (unit test)
+   * - 28
+     - The README's picture drew every routed wire over the cells, which
+       hid the macros, the channels and the units' regions.
+     - minor
+     - A placement picture with cells coloured by unit, macros and channels
+       named and routing hidden (``make placement-picture``, also in ``make
+       signoff``). The routed pictures stay in runs/.
+     - the README's picture, drawn from route-15's placed DEF
+   * - 29
+     - The hand-off Liberty came within 1.2 ps of its 23.5 ps tolerance
+       (+22.3 ps of hold at ``bld_uops[23]``, SS), and the error does not
+       shrink with the period: the four worst differences of release 1.0
+       (21.66 and 22.30 ps frozen, 20.01 and 21.83 ps ECO) all exceed the
+       grade's 20 ps.
+     - serious
+     - The model session timed the inputs of a gate that carry one signal as
+       switching together, where sign-off times each input alone (an AO32
+       with one signal on A2 and A3 on the ``bld_uops[23]`` path). The
+       models are now written input by input, the model check takes
+       sign-off's driver, load and derates on both sides, and its tolerance
+       is 2% of each build's period. The rest, up to about 20 ps, comes from
+       the views' parasitics, which carry about 9% more wire capacitance
+       than sign-off extracts.
+     - the model read-back of every build at 2% of its period: frozen 19.71
+       ps of 23.52 (setup of ``lkp_addr[78]``, SS), ECO 14.74 ps, grade
+       13.01 ps of 20 (clock to ``fill_out_addr[14]``, SS), on release
+       1.0's databases and on grade-3
+   * - 30
+     - The hand-off GDS carries 74,786 DRC markers (75,362 in the ECO build)
+       in rules that stock blocks break too, and the deck ran on 116 of the
+       die's 578 windows of 10 um, which no document said. An integrator
+       who runs DRC on the core sees the markers unexplained.
+     - minor
+     - The integration notes list the markers by rule class for each build,
+       say why the command accepts them and how many windows were checked,
+       and so does the README. Two further seeds on both released layouts
+       widened the sample, each recorded with the windows it drew.
+     - the sign-off drc check at seeds 0, 1 and 2 on route-15 and eco-5:
+       PASS six times, stock rules only, 246 of 578 windows of each build
+       checked in all (``runs/drc-seeds.rst``); grade-3 at the command's own
+       draw: 73,312 markers in 14 stock rules
+   * - 31
+     - A fresh clone of main shows no tag ``v1.0``, so the release can be
+       found only through the README's text.
+     - minor
+     - A release table in the README gives the release, its commit and its
+       record.
+     - the README
+   * - 32
+     - The plan scaled the port budgets with the period (470 to 400 ps in,
+       590 to 500 ps out), which handed the block 70 to 95 ps of the
+       neighbours' time. Only that turned the worst input path
+       (``bld_valid``, +137.2 ps at 1,176 ps on eco-5) from -38.8 ps into
+       +41 ps.
+     - serious
+     - The budgets stay the requirements' figures in ps in the plan, the
+       grade's limits and the one SDC, which takes only the period and the
+       crossing bound from the build.
+     - sign-off sdc and slack of the grade: grade-3 passes with the
+       requirements' budgets, worst input path +5.7 ps (``ren_ready``, SS)
+   * - 33
+     - The plan's starting slacks came from the frozen layout under the old
+       kit. Under the updated kit (eco-5) register to register is -16.1 ps
+       at 1,000 ps on a path whose logic is already SLVT and whose largest
+       stage is an LVT ``SDFHx1`` (121 ps), which no Vt change reaches.
+     - serious
+     - The plan quotes eco-5. The grade lets repair size scan flops within
+       LVT, and is synthesized and repaired at 1,000 ps from the start.
+     - sign-off slack of the grade: grade-3, register to register +68.4 ps
+       at SS, 254 scan flops sized up within LVT
+   * - 34
+     - Keeping the block's 1% while every current rises by 1,000/850: a core
+       grid that drops 2% at 850 MHz drops 2.35% at 1,000 MHz, and 1% plus
+       2.35% exceeds 3%.
+     - serious
+     - The split holds at each grade's own currents, and the core's grid is
+       sized for the fastest grade that ships. The grade's limits count 3.53
+       mW per data macro and 1.77 mW per tag macro.
+     - sign-off ir of the grade: grade-3, 0.62% per rail at 3.53 and 1.77 mW a macro, against 1%
+   * - 35
+     - Budgets rounded down to 5 ps took up to 1.7 ps from a neighbour.
+     - minor
+     - No longer applies, because the budgets stay in ps (row 32).
+     - row 32
+   * - 36
+     - At 1,000 ps the upper end of the SRAM clock lead window at SS is set
+       by setup into the SRAMs (232.2 - 176 = 56 ps, about 53 ps under the
+       updated kit), not by read hold, so the flow's 30 to 50 ps target
+       leaves only a few ps.
+     - minor
+     - The grade aims the lead at 20 to 40 ps at SS, and its window is
+       derived again on its own layout (specification, section Speed grade
+       1000). Input setup does set the upper end at SS there, at 139.1 ps
+       after repair.
+     - the clock arrival check of the grade: grade-3's leads keep 5.6 ps or
+       more inside the derived windows (FF, bank 0 tag macro)

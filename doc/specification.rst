@@ -613,7 +613,9 @@ route-15) rebuilt to the same DEF, holds 84,438 placed
 cells besides taps and fill (67,030 from synthesis, plus the clock tree and
 repair buffers) in 12,372 um2, 56% of the core with the macros.
 
-From west to east the core is cut into five columns.
+From west to east the core is cut into five columns. The table gives the
+plan's widths at the trial size, and section As built below gives those of
+the layout that ships.
 
 ===================  =====  ==========================================================
 Column               Width  Contents
@@ -667,6 +669,74 @@ south  625    ``fill_in_*`` in the centre window
 =====  =====  ===================================================================
 
 Signals use M1 to M7, and M8 and M9 carry power only.
+
+As built
+--------
+
+Release 1.0 has the wider die, and the floorplan check (``make layout-check``)
+measures its columns between the core edges and the outlines of the placed
+macros. Given the routed DEF as well (``--routed-def``), it counts the wires
+that cross each channel from south to north and each macro column from west to
+east. A wire is counted where a straight routed segment crosses a line drawn
+across the channel or column. The lines are 1 um apart, and in a channel they
+run from the data macros' south edge to the tops of the tags (2.16 to
+133.20 um). The figures below come from release 1.0: the placed and routed DEF
+of run route-15, and the routed DEF of run eco-5, which keeps the frozen
+floorplan.
+
+====================  =====  =========  =====
+Column                Plan   As built   Cells
+====================  =====  =========  =====
+west strip            20     22.03      25.2%
+bank pair 0 and 1     92     91.57
+pair channel 0 and 1  25     25.07      40.1%
+centre channel        40     44.08      29.1%
+bank pair 2 and 3     92     91.57
+pair channel 2 and 3  25     25.07      31.3%
+east region           72     79.61      35.6%
+core                  316    328.86
+====================  =====  =========  =====
+
+Widths are in um. Every macro column is 33.25 um wide, and the core keeps
+2.16 um from each die edge. Cells is the standard cell area, taps included,
+over the column's area from 2.16 to 133.20 um, on the placed DEF before the
+clock tree. The pair channels come out at 40% and 31% against the plan's
+estimate of 45%.
+
+=====================  =======  ==============  ==============  ====================================
+Region                 Planned  Nets a line,    Nets a line,    Busiest line on route-15, wires
+                                route-15        eco-5           against tracks
+=====================  =======  ==============  ==============  ====================================
+centre channel         625      733 to 1,223    735 to 1,219    M3 369 of 1,224 (30%), M5 405 of
+                                                                918 (44%), M7 488 of 689 (71%)
+pair channel 0 and 1            62 to 740       62 to 738       M3 337 of 696 (48%), M5 323 of 522
+                                                                (62%), M7 116 of 392 (30%)
+pair channel 2 and 3            89 to 834       88 to 801       M3 368 of 696 (53%), M5 304 of 522
+                                                                (58%), M7 192 of 392 (49%)
+over D1 and T1         512      1,064 to 1,187  1,063 to 1,184  M6 1,180 of 2,048 (58%)
+over D2 and T2         512      895 to 908      876 to 893      M6 904 of 2,048 (44%)
+over D3 and T3         1,024    510 to 525      497 to 516      M6 524 of 2,048 (26%)
+=====================  =======  ==============  ==============  ====================================
+
+Nets a line gives the fewest and the most nets that cross one line. Planned
+is the fill bus for the centre channel and the read buses for the macro
+columns. The channels' wires run on M3, M5 and M7. West to east, M6 is the
+only signal layer over the macros that they leave free, since they block M1
+to M4.
+
+The fill bus crosses each line of the centre channel with 477 to 644 of its
+nets (470 to 640 on eco-5) against its 625 bits. Each bit is cut into
+several nets by its two stage registers and its port buffers, so a line
+through the band where those cells sit can miss a bit or cross two of its
+nets. The wider channel offers 918 M5 and 689 M7 tracks instead of the
+plan's 833 and 625. Its busiest line lies just below the tops of the tags
+(y = 132.66 um), and there M7 is 71% used.
+
+The read buses differ from the plan. The placer put 1,021 of the crossbar's
+1,280 cells in pair channel 2 and 3, where both pairs' buses meet, so only
+about 512 nets cross D3 and T3 rather than 1,024, and M6 over them is 26%
+used. Over D1 and T1 up to 1,187 nets cross, twice the read buses of pair 0
+and 1, and they take 58% of the M6 tracks.
 
 Power grid and clock trees
 ==========================
@@ -999,6 +1069,126 @@ figure equals the recorded baseline of route-13 and eco-3: setup +137.7 and
 and Liberty models equal the ones that this run built. The record, with the
 report excerpts and the weaknesses that no check fails, is
 ``runs/release-1.0.rst``.
+
+Speed grade 1000
+================
+
+The core ships in a second speed grade for DDR5-8000, whose 4.0 GHz memory
+clock keeps the core-to-memory ratio of four at a core clock of 1,000 MHz.
+The block gets a third build for it, ``razgrad_uoc_1000``, from the frozen RTL
+of release 1.0. Cycle counts, throughput and the 7-cycle lookup latency are the
+released block's, and only the implementation changes. The grade has its own
+sign-off configuration and limits, and ``make signoff`` builds it beside the
+frozen and ECO builds.
+
+Build
+-----
+
+Every layout made after the late kit update uses the updated kit, so the grade
+is synthesized against the updated Liberty with the 69 banned cells barred,
+and laid out with the updated copy of the platform (10% more capacitance on M1
+to M7 in placement, routing and extraction). Synthesis at 1,000 ps gives
+65,781 cells, 14,696 of them registers, against 67,038 for the frozen build,
+and meets the period by its own layout estimate with 4 ps to spare.
+
+The grade keeps the released block's outline, 333.18 by 166.59 um, and takes
+it, and every one of the 2,531 signal pins (name, layer, edge and rectangle),
+from the released abstract in ``views/frozen``. The macro columns and the power
+grid follow from the outline by the same scripts, so they land where the
+released block has them, and the core's floorplan takes either grade without
+change. The grade's abstract is compared with the released one after every
+build (``make grade-outline``).
+
+Two settings differ from the released builds. Repair may size the LVT scan
+flops (``SDFHx1`` to ``x4``), because at 1,000 ps a flop's own clock-to-output
+dominates some paths and no Vt swap reaches a flop. The SRAM clock lead aims
+at 20 to 40 ps at SS instead of 30 to 50 ps, for the reason given below.
+
+Closure
+-------
+
+The starting point was the ECO build under the updated kit (run eco-5). Less
+the 176 ps that the shorter period takes, its worst paths were register to
+register -16.1 ps, inputs -38.8 ps, into the SRAMs +10.8 ps, out of the SRAMs
++47.1 ps and outputs +31.5 ps. The grade closed on its first complete layout,
+because synthesis and repair aim at 1,000 ps from the start. Repair sized 254
+scan flops up within LVT. The worst path of each group at SS on run grade-3 is:
+
+========================  ========  ============================================
+Group                     Slack     Path
+========================  ========  ============================================
+Inputs to registers       +5.7 ps   ``ren_ready`` to a rename event counter
+Register to register      +68.4 ps  request buffer read pointer to a grant
+                                    event counter
+Into the SRAMs            +105.7    build line register to tag write data
+                          ps        (bank 3)
+Out of the SRAMs          +106.3    data macro read to the parity check
+                          ps        (bank 2)
+Registers to outputs      +123.5    core reset to ``lkp_ready[3]``
+                          ps
+========================  ========  ============================================
+
+The worst hold is +7.9 ps at FF, from ``lkp_addr[91]`` into a request buffer
+entry. Both margins are thin, and a top level that times the block flat can
+read hold a few ps worse than the block alone.
+
+SRAM clock lead window at 1,000 ps
+----------------------------------
+
+The window is derived as in section SRAM clock lead window, from the SRAM pin
+slacks of the grade's own layout and sign-off parasitics (run grade-3,
+``scripts/timing_excerpts.py --sram-corners SS TT FF``). At SS the upper end
+is now setup into the SRAMs (build data into the bank 3 tag macro), not read
+hold, as the shorter period predicts. The repair kept it at 139 ps, well above
+the 53 ps that the released layout would have left, because it repaired those
+paths at the chosen lead.
+
+======  ===============  ===============  ==============  ================
+Corner  Lower end        Upper end        Window          grade-3 leads
+======  ===============  ===============  ==============  ================
+SS      -34.1, hold      139.1, input     -34.0 to 139.0  28.2 to 34.4
+        (bank 2 D)       setup (bank 3 T)
+TT      -6.1, hold       158.5, read      -6.0 to 158.5   22.0 to 28.8
+        (bank 2 D)       hold (bank 2 D)
+FF      13.1, hold       163.3, read      13.1 to 163.3   18.7 to 26.2
+        (bank 2 D)       hold (bank 2 D)
+======  ===============  ===============  ==============  ================
+
+The thinnest margin is 5.6 ps at FF on the bank 0 tag macro, more than the
+2.2 ps by which the router's extraction and sign-off differ. The windows rest
+on the typical-only SRAM model and are estimates at SS and FF.
+
+Results
+-------
+
+Run grade-3, a whole run of the grade's sign-off configuration at commit
+9d1126e, gave SIGNOFF PASS with 30 checks passed, the fault entries of the
+grade's own checks 9 of 9 (record ``runs/grade-3.rst``).
+
+==============================  =========================  ======================
+Figure                          grade-3                    Limit
+==============================  =========================  ======================
+Setup, func, SS / TT / FF       +5.7 / +93.2 / +136.2 ps   0 at 1,000 ps
+Hold, func, FF / TT / SS        +7.9 / +15.9 / +25.9 ps    0
+Static drop                     0.62%                      1% at 3.53 and 1.77 mW
+                                                           a macro
+Power, workload run             77.2 mW
+Placed cells, utilization       82,707, 56.9%
+SLVT share                      3.56% of cells             at most 35%
+Clock skew, port skew           22.2 ps, 13.2 ps
+Throughput                      5.45 micro-ops per cycle   at least 5
+Hand-off models                 13.0 ps from flat timing   20 ps
+Banned cells                    none                       none
+==============================  =========================  ======================
+
+The grade's columns are the released block's to the hundredth of a um, since
+the outline and the macros are. On grade-3's placed DEF the cells fill the
+west strip to 32.0%, the pair channels to 28.9% and 32.0%, the centre channel
+to 36.6% and the east region to 36.5%. In its routed DEF 690 to 1,283 nets
+cross a line of the centre channel, 408 to 631 of them the fill bus, and at
+the busiest line M7 is 74.9% used. Over D1 and T1, D2 and T2 and D3 and T3,
+961 to 1,011, 907 to 921 and 527 to 554 nets cross, on 49.7%, 44.8% and 26.9%
+of the M6 tracks.
 
 References
 ==========

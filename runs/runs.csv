@@ -20,4 +20,11 @@ eco-4,2026-12-20,1c9b383,whole sign-off run of the ECO build on eco-3's clean-cl
 route-15,2026-12-20,a34c0e7,release 1.0: make signoff --release from a clean clone (frozen build; SIGNOFF PASS),137.7,0,7.8,0,0,12372,84438
 eco-5,2026-12-20,a34c0e7,release 1.0: make signoff --release from a clean clone (ECO build; SIGNOFF PASS),137.2,0,12.9,0,0,12863,86305
 grade-1,2026-12-21,21ea939,speed grade: global route (stopped; floorplan repair moved 11475 flops to RVT),-4.6,not measured,not measured,5,not routed,not measured,not measured
-grade-2,2026-12-21,b080792,speed grade: whole sign-off run (FAIL: faults 6 of 9 and record; every other check passed),6.1,0,5.1,0,0,12902,83904
+grade-2,2026-12-21,b080792,speed grade: whole sign-off run (FAIL: faults 6 of 9 and record; every other check passed),6.1,0,5.1,1,0,12902,83904
+grade-3,2026-12-21,9d1126e,speed grade: whole sign-off run with --record (SIGNOFF PASS),5.7,0,7.9,2,0,12759,82707
+drc-frozen-0,2026-12-21,21ea939,drc check alone at seed 0 on route-15's layout (PASS; the release's own draw again),not measured,not measured,not measured,not measured,0,12372,84438
+drc-frozen-1,2026-12-21,21ea939,drc check alone at seed 1 on route-15's layout (PASS; stock rules only),not measured,not measured,not measured,not measured,0,12372,84438
+drc-frozen-2,2026-12-21,21ea939,drc check alone at seed 2 on route-15's layout (PASS; stock rules only),not measured,not measured,not measured,not measured,0,12372,84438
+drc-eco-0,2026-12-21,21ea939,drc check alone at seed 0 on eco-5's layout (PASS; the release's own draw again),not measured,not measured,not measured,not measured,0,12863,86305
+drc-eco-1,2026-12-21,21ea939,drc check alone at seed 1 on eco-5's layout (PASS; stock rules only),not measured,not measured,not measured,not measured,0,12863,86305
+drc-eco-2,2026-12-21,21ea939,drc check alone at seed 2 on eco-5's layout (PASS; stock rules only),not measured,not measured,not measured,not measured,0,12863,86305

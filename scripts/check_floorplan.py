@@ -20,6 +20,10 @@ LOCAL_DENSITY = 0.70
 DENSITY_BIN_UM = 10
 DATA_MACRO = "fakeram7_256x256"
 TAG_MACRO = "fakeram7_64x256"
+FILL_BUS_WIRES = 625
+# Each pair sends two 256-bit read buses east.
+READ_BUS_WIRES = 512
+CUT_STEP_UM = 1.0
 PIN_SIDES = [
     ("fill_in_", "south"),
     ("fill_out_", "north"),
@@ -57,8 +61,9 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                master = {"size": None, "pins": {}}
+                master = {"size": None, "pins": {}, "blocked": set()}
                 masters[name] = master
+                obstruction = False
             elif master is None:
                 continue
             elif words[0] == "END" and len(words) > 1 and words[1] == name:
@@ -71,7 +76,32 @@ def read_lef(paths):
                 master["pins"][pin] = words[1]
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
+            elif words[0] == "OBS":
+                obstruction = True
+            elif words[0] == "LAYER" and obstruction:
+                master["blocked"].add(words[1])
+            elif words == ["END"]:
+                obstruction = False
     return masters
+
+
+def read_technology(paths):
+    """Preferred direction of every routing layer and the names of the fixed vias."""
+    directions = {}
+    vias = set()
+    for path in paths:
+        layer = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "LAYER" and words[-1] != ";":
+                layer = words[1]
+            elif len(words) >= 2 and words[0] == "DIRECTION" and layer and words[1] in ("HORIZONTAL", "VERTICAL"):
+                directions[layer] = words[1]
+            elif words and words[0] == "VIA" and len(words) >= 2:
+                vias.add(words[1])
+            elif words[:1] == ["END"] and len(words) > 1 and words[1] == layer:
+                layer = None
+    return {"directions": directions, "vias": vias}
 
 
 def statements(text):
@@ -441,11 +471,303 @@ def check_scan(checker, design, masters):
                    "%d chains end on a flop that captures from another clock" % len(crossing_ends))
 
 
+def macro_columns(design, masters):
+    """x extent of each data and tag column, west to east, and the height that the macros span."""
+    units = design["units"]
+    components = design["components"].values()
+    data = sorted((c for c in components if c["master"] == DATA_MACRO), key=lambda c: c["x"])
+    tags = sorted((c for c in components if c["master"] == TAG_MACRO), key=lambda c: c["x"])
+    columns = []
+    for data_macro, tag_macro in zip(data, tags):
+        data_box = box_of(data_macro, masters, units)
+        tag_box = box_of(tag_macro, masters, units)
+        columns.append((min(data_box[0], tag_box[0]), max(data_box[2], tag_box[2])))
+    span = (min(box_of(c, masters, units)[1] for c in data), max(box_of(c, masters, units)[3] for c in tags))
+    return columns, span
+
+
+def column_plan(design, masters, core):
+    """The floorplan's columns, west to east, as (name, left, right)."""
+    columns, _span = macro_columns(design, masters)
+    (d0, d1, d2, d3) = columns
+    return [
+        ("west strip", core[0], d0[0]),
+        ("D0 and T0", d0[0], d0[1]),
+        ("pair channel 0 and 1", d0[1], d1[0]),
+        ("D1 and T1", d1[0], d1[1]),
+        ("centre channel", d1[1], d2[0]),
+        ("D2 and T2", d2[0], d2[1]),
+        ("pair channel 2 and 3", d2[1], d3[0]),
+        ("D3 and T3", d3[0], d3[1]),
+        ("east region", d3[1], core[2]),
+    ]
+
+
+def report_columns(design, masters, core):
+    units = design["units"]
+    _columns, span = macro_columns(design, masters)
+    plan = column_plan(design, masters, core)
+
+    cell_area = defaultdict(int)
+    for component in design["components"].values():
+        if component["master"] in (DATA_MACRO, TAG_MACRO):
+            continue
+        left, bottom, right, top = box_of(component, masters, units)
+        centre = ((left + right) // 2, (bottom + top) // 2)
+        if not span[0] <= centre[1] < span[1]:
+            continue
+        for name, column_left, column_right in plan:
+            if column_left <= centre[0] < column_right:
+                cell_area[name] += (right - left) * (top - bottom)
+
+    print("Columns as built, west to east, in um. Each width runs between the core edges and the")
+    print("outlines of the placed macros. Cells is the area of the standard cells, taps included, over")
+    print("the area of the column from %.2f to %.2f um, the height that the macro columns span."
+          % (span[0] / units, span[1] / units))
+    print("    %-22s %8s %8s %8s %7s" % ("column", "from", "to", "width", "cells"))
+    for name, left, right in plan:
+        fill = 100.0 * cell_area[name] / ((right - left) * (span[1] - span[0]))
+        print("    %-22s %8.2f %8.2f %8.2f %6.1f%%" % (name, left / units, right / units, (right - left) / units, fill))
+    for name, first, last in (("bank pair 0 and 1", 1, 3), ("bank pair 2 and 3", 5, 7)):
+        print("    %-22s %8.2f %8.2f %8.2f" % (name, plan[first][1] / units, plan[last][2] / units,
+                                               (plan[last][2] - plan[first][1]) / units))
+    print("    %-22s %8.2f %8.2f %8.2f" % ("core", core[0] / units, core[2] / units, (core[2] - core[0]) / units))
+    return plan, span
+
+
+class RoutingError(Exception):
+    pass
+
+
+def def_statements(path, name, optional=False):
+    """Statements of one section of a DEF, read line by line."""
+    inside = False
+    statement = []
+    for line in open(path):
+        if not inside:
+            inside = line.startswith(name + " ")
+            continue
+        if line.startswith("END " + name):
+            return
+        statement.append(line)
+        if line.rstrip().endswith(";"):
+            yield " ".join(statement)
+            statement = []
+    if inside:
+        raise RoutingError("%s: section %s has no end" % (path, name))
+    if not optional:
+        raise RoutingError("%s: no section %s" % (path, name))
+
+
+ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+
+def parse_wiring(tokens, start, vias, segments):
+    """Straight segments of one net's wiring from tokens[start], up to the next property."""
+    position = start
+    while position < len(tokens) and tokens[position] != "+":
+        layer = tokens[position]
+        position += 1
+        point = None
+        after_via = False
+        while position < len(tokens) and tokens[position] not in ("+", "NEW"):
+            token = tokens[position]
+            if token == "(":
+                closing = tokens.index(")", position)
+                values = tokens[position + 1:closing]
+                if len(values) not in (2, 3) or point is None and "*" in values[:2]:
+                    raise RoutingError("point ( %s )" % " ".join(values))
+                new = tuple(int(values[i]) if values[i] != "*" else point[i] for i in (0, 1))
+                if point is not None:
+                    if after_via:
+                        raise RoutingError("wire continues after a via on %s" % layer)
+                    if new[0] != point[0] and new[1] != point[1]:
+                        raise RoutingError("diagonal wire on %s" % layer)
+                    if new != point:
+                        segments.append((layer, point, new))
+                point = new
+                position = closing + 1
+            elif token == "RECT":
+                position = tokens.index(")", position) + 1
+            elif token == "VIRTUAL":
+                closing = tokens.index(")", position)
+                point = (int(tokens[position + 2]), int(tokens[position + 3]))
+                position = closing + 1
+            elif token in ("TAPER", "NEW"):
+                position += 1
+            elif token in ("TAPERRULE", "STYLE", "MASK"):
+                position += 2
+            elif token in vias:
+                after_via = True
+                position += 1
+                if position < len(tokens) and tokens[position] in ORIENTATIONS:
+                    position += 1
+            else:
+                raise RoutingError("unread token '%s' on %s" % (token, layer))
+        if position < len(tokens) and tokens[position] == "NEW":
+            position += 1
+    return position
+
+
+def read_routing(path, technology):
+    """Macros, tracks and straight wire segments of a routed DEF."""
+    routing = {"macros": set(), "tracks": defaultdict(set), "nets": {}}
+    with open(path) as header:
+        for line in header:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                routing["units"] = int(line.split()[3])
+            elif line.startswith("TRACKS"):
+                words = line.split()
+                if words[3] != "DO" or words[5] != "STEP" or words[7] != "LAYER":
+                    raise RoutingError("%s: unread line %s" % (path, line.strip()))
+                start, count, step = int(words[2]), int(words[4]), int(words[6])
+                for layer in words[8:-1]:
+                    routing["tracks"][(layer, words[1])].update(range(start, start + count * step, step))
+            elif line.startswith("COMPONENTS"):
+                break
+    if "units" not in routing:
+        raise RoutingError("%s: no UNITS line" % path)
+
+    for statement in def_statements(path, "COMPONENTS"):
+        words = statement.split()
+        if words[2] in (DATA_MACRO, TAG_MACRO):
+            placement = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (\S+) (\S+) \) (\S+)", statement)
+            if not placement:
+                raise RoutingError("%s: macro %s is not placed" % (path, words[1]))
+            routing["macros"].add((words[2], int(placement.group(1)), int(placement.group(2)), placement.group(3)))
+
+    vias = set(technology["vias"])
+    for statement in def_statements(path, "VIAS", optional=True):
+        vias.add(statement.split()[1])
+
+    for statement in def_statements(path, "NETS"):
+        tokens = statement.replace(";", " ").split()
+        name = tokens[1]
+        position = 2
+        terminals = []
+        while position < len(tokens) and tokens[position] == "(":
+            closing = tokens.index(")", position)
+            terminals.append(tuple(tokens[position + 1:closing]))
+            position = closing + 1
+        segments = []
+        while position < len(tokens):
+            if tokens[position] != "+":
+                raise RoutingError("net %s: unread token '%s'" % (name, tokens[position]))
+            keyword = tokens[position + 1]
+            position += 2
+            if keyword in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                try:
+                    position = parse_wiring(tokens, position, vias, segments)
+                except (RoutingError, ValueError, IndexError) as problem:
+                    raise RoutingError("net %s: %s" % (name, problem))
+            else:
+                while position < len(tokens) and tokens[position] != "+":
+                    position += 1
+        # The stage registers' clock, enable and scan-enable nets are no part of the bus.
+        fill_bus = any(inst == "PIN" and pin.startswith("fill_")
+                       or inst.startswith("u_fill_stage.") and pin in ("D", "Q", "QN")
+                       for inst, pin, *_ in terminals)
+        routing["nets"][name] = {"segments": segments, "fill_bus": fill_bus}
+    return routing
+
+
+def line_crossings(routing, vertical, across, along):
+    """Wires and nets that cross lines CUT_STEP_UM apart.
+
+    For vertical wires the lines are horizontal, reach from across[0] to across[1] in x, and are
+    placed from along[0] to along[1] in y. For horizontal wires x and y change places.
+    """
+    step = round(CUT_STEP_UM * routing["units"])
+    count = int((along[1] - along[0]) // step)
+    lines = [along[0] + step // 2 + index * step for index in range(count)]
+    wires = defaultdict(lambda: [0] * count)
+    nets = [0] * count
+    fill_nets = [0] * count
+    for net in routing["nets"].values():
+        crossed = set()
+        for layer, first, second in net["segments"]:
+            if vertical:
+                if first[0] != second[0] or not across[0] <= first[0] <= across[1]:
+                    continue
+                low, high = sorted((first[1], second[1]))
+            else:
+                if first[1] != second[1] or not across[0] <= first[1] <= across[1]:
+                    continue
+                low, high = sorted((first[0], second[0]))
+            lowest = max(0, (low - along[0] - step // 2) // step + 1)
+            highest = min(count - 1, -((along[0] + step // 2 - high) // step) - 1)
+            for index in range(lowest, highest + 1):
+                wires[layer][index] += 1
+                crossed.add(index)
+        for index in crossed:
+            nets[index] += 1
+            if net["fill_bus"]:
+                fill_nets[index] += 1
+    return lines, wires, nets, fill_nets
+
+
+def report_channel_wires(routing, technology, settings, masters, plan, span):
+    units = routing["units"]
+    signal = SIGNAL_LAYERS[SIGNAL_LAYERS.index(settings.get("MIN_ROUTING_LAYER", "M1")):
+                           SIGNAL_LAYERS.index(settings.get("MAX_ROUTING_LAYER", "M7")) + 1]
+    blocked = masters[DATA_MACRO]["blocked"] | masters[TAG_MACRO]["blocked"]
+    regions = [
+        ("pair channel 0 and 1", True, plan[2], None),
+        ("centre channel", True, plan[4], FILL_BUS_WIRES),
+        ("pair channel 2 and 3", True, plan[6], None),
+        ("over D1 and T1", False, plan[3], READ_BUS_WIRES),
+        ("over D2 and T2", False, plan[5], READ_BUS_WIRES),
+        ("over D3 and T3", False, plan[7], 2 * READ_BUS_WIRES),
+    ]
+    print("Wires through the channels, from the routed DEF. A wire is a straight routed segment of a")
+    print("signal or clock net that crosses a line drawn across a channel (south to north wires) or")
+    print("across a macro column (west to east wires). The lines lie %g um apart, between %.2f and"
+          % (CUT_STEP_UM, span[0] / units))
+    print("%.2f um for a channel and over the whole width of a column. Nets gives the fewest and the"
+          % (span[1] / units))
+    print("most nets that cross one line, and the layers give the wires on the busiest line against")
+    print("the tracks in their direction inside the channel, or over the macros on the layers that")
+    print("they leave free. Planned is the fill bus in the centre channel and the read buses over")
+    print("each macro column.")
+    for name, vertical, (_name, left, right), planned in regions:
+        if vertical:
+            across, along, direction, axis = (left, right), span, "VERTICAL", "X"
+        else:
+            across, along, direction, axis = span, (left, right), "HORIZONTAL", "Y"
+        lines, wires, nets, fill_nets = line_crossings(routing, vertical, across, along)
+        busiest = max(range(len(lines)), key=lambda index: nets[index])
+        layers = []
+        for layer in signal:
+            tracks = sum(across[0] <= t <= across[1] for t in routing["tracks"].get((layer, axis), ()))
+            offered = technology["directions"].get(layer) == direction and not (not vertical and layer in blocked)
+            used = wires[layer][busiest] if layer in wires else 0
+            if offered and tracks:
+                layers.append("%s %d of %d tracks (%.1f%%)" % (layer, used, tracks, 100.0 * used / tracks))
+            elif offered:
+                layers.append("%s %d, no tracks" % (layer, used))
+            elif used and layer in blocked and not vertical:
+                layers.append("%s %d on a layer that the macros block" % (layer, used))
+            elif used:
+                layers.append("%s %d against its direction" % (layer, used))
+        for layer in sorted(set(wires) - set(signal)):
+            if wires[layer][busiest]:
+                layers.append("%s %d outside the signal layers" % (layer, wires[layer][busiest]))
+        text = "nets %d to %d, most at %s = %.2f" % (min(nets), max(nets), "y" if vertical else "x",
+                                                      lines[busiest] / units)
+        if name == "centre channel":
+            text += "; fill bus %d to %d, planned %d" % (min(fill_nets), max(fill_nets), planned)
+        elif planned:
+            text += "; planned %d" % planned
+        print("    %-22s %s" % (name, text))
+        print("    %-22s %s" % ("", ", ".join(layers)))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF files")
+    parser.add_argument("--routed-def", help="routed DEF of the same floorplan, for the wires through the channels")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
@@ -461,8 +783,31 @@ def main():
     window = check_macros(checker, design, masters, core)
     check_pins(checker, design, window)
     check_scan(checker, design, masters)
+
+    # Figures, no items
+    columns = report_columns(design, masters, core) if window else None
+    problem = None
+    if args.routed_def:
+        technology = read_technology(args.lef)
+        placed = {(c["master"], c["x"], c["y"], c["orient"]) for c in design["components"].values()
+                  if c["master"] in (DATA_MACRO, TAG_MACRO)}
+        try:
+            routing = read_routing(args.routed_def, technology)
+        except (RoutingError, OSError) as error:
+            problem = "routed DEF unread: %s" % error
+        else:
+            if not columns:
+                problem = "no macro columns to count wires in"
+            elif routing["units"] != design["units"]:
+                problem = "the routed DEF has %d units per um, the placed DEF %d" % (routing["units"], design["units"])
+            elif routing["macros"] != placed:
+                problem = "the routed DEF's macros are not those of the placed DEF"
+            else:
+                report_channel_wires(routing, technology, settings, masters, *columns)
+        if problem:
+            print("FIGURES FAIL: %s" % problem)
     print("%d misses" % checker.misses)
-    return 1 if checker.misses else 0
+    return 1 if checker.misses or problem else 0
 
 
 if __name__ == "__main__":

@@ -6,48 +6,79 @@ data SRAMs, and writes the hits into four queues of 12 micro-ops, from which one
 to six micro-ops a cycle to rename. A build port fills it, the load-store unit can clear one
 thread's lines, AHB-Lite reaches configuration and event counters, and the core's 625-bit L2
 fill bus passes through in two flop stages. It is one flat ASAP7 block at 850 MHz with eight
-SRAM macros, 333.18 by 166.59 um, and ships once in each of the 64 cores of the die.
+SRAM macros, 333.18 by 166.59 um, and ships once in each of the 64 cores of the die. A second
+speed grade of the same RTL runs at 1,000 MHz in the same outline and pins.
 
-![Layout of the frozen build](doc/images/razgrad_uoc_layout.png)
+![Placement of the frozen build, cells coloured by unit](doc/images/razgrad_uoc_placement.png)
 
-**Status: release 1.0, at commit a34c0e7 (tag `v1.0`).** `make signoff SIGNOFF_FLAGS=--release`
-from a clean clone of commit a34c0e7, with an empty `HOME` and an empty build folder, gave SIGNOFF
-PASS at both levels under the release bars, with every project check passing, and `make handoff
-eco-handoff` on the same clone wrote and read back both builds' views (runs route-15 and eco-5,
-record `runs/release-1.0.rst`). The RTL is the one frozen at commit 4402a6a with `QUEUE_DEPTH`
-12. `signoff/pending` is empty. The weaknesses that no check fails are listed under Closed and
-open.
+The picture is the placement of release 1.0's frozen build (run route-15, placed DEF before the
+clock tree), drawn by `make placement-picture`. D0 to D3 are the data macros and T0 to T3 the tag
+macros, and routing is left out. The routed pictures are kept with the runs, for release 1.0
+`runs/route-12.png` (the same routed DEF) and `runs/eco-5.png`.
+
+**Status: release 1.0 at commit a34c0e7 (see Releases); speed grade 1000 signed off, not yet
+released.** Release 1.0: `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit
+a34c0e7, with an empty `HOME` and an empty build folder, gave SIGNOFF PASS at both levels under
+the release bars, with every project check passing, and `make handoff eco-handoff` on the same
+clone wrote and read back both builds' views (runs route-15 and eco-5, record
+`runs/release-1.0.rst`). The RTL is the one frozen at commit 4402a6a with `QUEUE_DEPTH` 12.
+Since then the hand-off Liberty models of both released builds were written again (design review
+row 29), and the speed grade `razgrad_uoc_1000` was built and gave SIGNOFF PASS in a whole run of
+its own configuration with every project check passing (run grade-3, `runs/grade-3.rst`). Release
+1.1, one `make signoff --release` of all three levels from a clean clone, has not been run yet.
+`signoff/pending` is empty. The weaknesses that no check fails are listed under Closed and open.
+
+## Releases
+
+| Release | Commit | Record |
+|---|---|---|
+| 1.0 | a34c0e7 | `runs/release-1.0.rst` |
+
+The tag `v1.0` names commit a34c0e7, but a fresh clone of main does not bring the tag with it, so
+a release is found through this table.
 
 ## Targets and results
 
-Two builds are handed over. The frozen build is the layout of the frozen RTL in the installed
-kit, and the ECO build is that layout after the late kit update, taken by ECO. The frozen
-build's figures come from run route-15 and the ECO build's from run eco-5, the two halves of
-release 1.0 (`runs/release-1.0.rst`, one `make signoff --release` at commit a34c0e7), unless a
-row names another run. Every figure of those runs equals the recorded baseline of route-13 and
-eco-3 in `runs/signoff.csv` (the sign-off command's record check, 16 of 16 at each level). Runs
-are listed in `runs/runs.csv`.
+Three builds are handed over. The frozen build is the layout of the frozen RTL in the installed
+kit, and the ECO build is that layout after the late kit update, taken by ECO. The speed grade
+is a layout of its own of the same RTL at 1,000 MHz under the updated kit, in the released
+outline with the released pins. The frozen build's figures come from run route-15 and the ECO
+build's from run eco-5, the two halves of release 1.0 (`runs/release-1.0.rst`, one `make signoff
+--release` at commit a34c0e7), and the grade's from run grade-3 (`runs/grade-3.rst`, a whole
+sign-off run of the grade at commit 9d1126e), unless a row names another run. Every figure of
+route-15 and eco-5 equals the recorded baseline of route-13 and eco-3 in `runs/signoff.csv` (the
+sign-off command's record check, 16 of 16 at each level). grade-3 wrote the grade's baseline
+there. Runs are listed in `runs/runs.csv`.
 
-| Target | Required | Frozen build | ECO build | Run |
-|---|---|---|---|---|
-| Core clock `clk`, SS 0.63 V 100 C, 5% OCV | 850 MHz (1.176 ns) | +137.7 ps worst | +137.2 ps worst | route-15, eco-5, sign-off slack |
-| Hold, every corner | no negative slack | +7.8 ps (FF) | +12.9 ps (FF) | route-15, eco-5, sign-off slack |
-| Fabric clock `hclk` | 400 MHz, asynchronous | met, both modes | met, both modes | route-15, eco-5, sign-off slack |
-| Scan shift | 100 MHz, 32 chains | slack met in mode `shift`, 32 chains shift | the same | route-15, eco-5, `make scan-shift` |
-| Port budgets and skew at port registers | as the interface specification | met, port skew 13.6 ps | met, 14.4 ps | route-15, eco-5, sign-off sdc and clocks |
-| Throughput, four-thread hit workload | at least 5 micro-ops per cycle | 5.45 | 5.45 (same RTL) | route-15, sign-off bench (`+test=workload`) |
-| Lookup to queue write | at most 7 cycles | 7, also after a flush or resume | same RTL | route-15, `+test=latency,redirect_rank` |
-| SRAM clock lead | inside the window of each corner (specification, SRAM clock lead window) | 42.9 to 51.1 ps SS, 29.2 to 39.3 TT, 21.4 to 33.5 FF; 8.6 ps margin at least | 42.6 to 51.6, 28.7 to 40.1, 20.9 to 34.0; 8.1 ps | route-15, eco-5, `make clock-arrivals` |
-| Outline | 2:1, long edges north and south, 53% of the frozen netlist, at most 56,953.2 um2 | 333.18 x 166.59 um, 55,504 um2 | kept | route-15, `make layout-check`, sign-off goals |
-| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 | route-15, eco-5, sign-off routing |
-| SLVT share | at most 35% of cells | 2.35% | 2.30% | route-15, eco-5, `make vt-share` |
-| Static IR drop | at most 1% per rail inside the block (the block's share of 3%) | 0.57% | 0.58% | route-15, eco-5, sign-off ir |
-| Power, workload run | reported | 64.5 mW | 65.4 mW | route-15, eco-5, sign-off power |
-| Cells | about 50,000 (ceiling 100,000) | 67,030 from synthesis, 84,438 placed | 86,305 placed | route-15, eco-5, sign-off size and placement |
-| Coverage and mutants | 90% of lines and branches, 85% and 70% of mutants | 100% lines and branches, mutants 30 of 30, control 20 of 20 | same RTL | route-15, sign-off coverage and mutants |
-| DRC and LVS | no class beyond a stock block's | none beyond the stock rules, LVS clean | the same | route-15, eco-5, sign-off drc and lvs |
-| Banned cells of the late kit update | none left | 21,210 placed | 0 (23,078 changed instances listed) | eco-5, `make eco-check` |
-| Hand-off views | read back against sign-off | within tolerance (Liberty 22.3 ps of 23.5, netlist 3.5 ps) | within tolerance (21.8 ps, 5.1 ps) | route-15, eco-5, `make handoff`, `make eco-handoff` |
+| Target | Required | Frozen build | ECO build | Speed grade 1000 | Run |
+|---|---|---|---|---|---|
+| Core clock `clk`, SS 0.63 V 100 C, 5% OCV | 850 MHz (1.176 ns); the grade 1,000 MHz (1.000 ns) | +137.7 ps worst | +137.2 ps worst | +5.7 ps worst | route-15, eco-5, grade-3, sign-off slack |
+| Hold, every corner | no negative slack | +7.8 ps (FF) | +12.9 ps (FF) | +7.9 ps (FF) | route-15, eco-5, grade-3, sign-off slack |
+| Fabric clock `hclk` | 400 MHz, asynchronous | met, both modes | met, both modes | met, both modes | route-15, eco-5, grade-3, sign-off slack |
+| Scan shift | 100 MHz, 32 chains | slack met in mode `shift`, 32 chains shift | the same | the same | route-15, eco-5, grade-3, `make scan-shift`, `make grade-checks` |
+| Port budgets and skew at port registers | as the interface specification, in ps for every grade | met, port skew 13.6 ps | met, 14.4 ps | met, 13.2 ps | route-15, eco-5, grade-3, sign-off sdc and clocks |
+| Throughput, four-thread hit workload | at least 5 micro-ops per cycle | 5.45 | 5.45 (same RTL) | 5.45 | route-15, grade-3, sign-off bench (`+test=workload`) |
+| Lookup to queue write | at most 7 cycles | 7, also after a flush or resume | same RTL | same RTL | route-15, `+test=latency,redirect_rank` |
+| SRAM clock lead | inside the window of each corner (specification, SRAM clock lead window; the grade's in section Speed grade 1000) | 42.9 to 51.1 ps SS, 29.2 to 39.3 TT, 21.4 to 33.5 FF; 8.6 ps margin at least | 42.6 to 51.6, 28.7 to 40.1, 20.9 to 34.0; 8.1 ps | 28.2 to 34.4, 22.0 to 28.8, 18.7 to 26.2; 5.6 ps | route-15, eco-5, grade-3, `make clock-arrivals` |
+| Outline | 2:1, long edges north and south, 53% of the frozen netlist, at most 55,505.0 um2 | 333.18 x 166.59 um, 55,504 um2 | kept | the released outline and pins, compared with the released abstract | route-15, grade-3, `make layout-check`, `make grade-outline`, sign-off goals |
+| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 | M2 to M7 | route-15, eco-5, grade-3, sign-off routing |
+| SLVT share | at most 35% of cells | 2.35% | 2.30% | 3.56% | route-15, eco-5, grade-3, `make vt-share` |
+| Static IR drop | at most 1% per rail inside the block (the block's share of 3%), at each grade's own macro power | 0.57% | 0.58% | 0.62% | route-15, eco-5, grade-3, sign-off ir |
+| Power, workload run | reported | 64.5 mW | 65.4 mW | 77.2 mW | route-15, eco-5, grade-3, sign-off power |
+| Cells | about 50,000 (ceiling 100,000) | 67,030 from synthesis, 84,438 placed | 86,305 placed | 65,773 from synthesis, 82,707 placed | route-15, eco-5, grade-3, sign-off size and placement |
+| Coverage and mutants | 90% of lines and branches, 85% and 70% of mutants | 100% lines and branches, mutants 30 of 30, control 20 of 20 | same RTL | 100%, 100%, 100% | route-15, grade-3, sign-off coverage and mutants |
+| DRC and LVS | no class beyond a stock block's | 74,786 markers in 12 stock rules, none beyond, LVS clean | 75,362 in 13 stock rules, none beyond, LVS clean | 73,312 in 14 stock rules, none beyond, LVS clean | route-15, eco-5, grade-3, sign-off drc and lvs |
+| Banned cells of the late kit update | none left | 21,210 placed | 0 (23,078 changed instances listed) | none, synthesized without them | eco-5, grade-3, `make eco-check`, `make grade-checks` |
+| Hand-off views | read back against sign-off, models within 2% of the period | models 19.7 ps of 23.52, netlist 3.5 ps | models 14.7 ps, netlist 5.1 ps | models 13.0 ps of 20, netlist 6.2 ps | release 1.0 databases, grade-3, `make handoff`, `make eco-handoff`, `make grade-handoff` |
+
+The released builds' models in `views/` were written again after release 1.0, from its
+databases (design review row 29), and their figures above are those of that read-back.
+
+The sign-off DRC deck checks a sample of the die's 10 um windows, 116 of 578 in release 1.0,
+drawn by a seed, and the DRC counts above are those of that sample. Two further seeds on both
+released layouts widened it to 246 distinct windows of each build (43% of the die), with 155,219
+distinct markers in the frozen build and 156,697 in the ECO build, all in stock rules
+(`runs/drc-seeds.rst`, and the integration notes' section DRC markers for the rules).
 
 ## Queue depth and planned size
 
@@ -67,17 +98,24 @@ specification gives the table by unit (section Planned size).
 
 ## Closed and open
 
-Closed: design review rows 1 to 26 (`doc/design_review.rst`), each with its test or run, the RTL
+Closed: design review rows 1 to 36 (`doc/design_review.rst`), each with its test or run, the RTL
 freeze at commit 4402a6a, release 1.0 (both builds SIGNOFF PASS under the release bars from a
-clean clone, with every project check), and the hand-off views of both builds, committed in
-`views/` and read back against sign-off. Nothing is on the pending list. What is still open,
-none of it failing a check:
+clean clone, with every project check), the speed grade's SIGNOFF PASS in run grade-3 with every
+project check, and the hand-off views of all three builds, committed in `views/` and read back
+against sign-off. Nothing is on the pending list. What is still open, none of it failing a check:
 
-- The Liberty models read back close to their tolerance: 22.3 ps of hold at `bld_uops[23]` at SS
-  against 23.5 ps, and their clock-to-output arcs are written without the block's derates.
+- Release 1.1, one `make signoff --release` of all three levels from a clean clone with the
+  hand-off targets of every build, has not been run. `make signoff` now runs the grade too.
+- The speed grade's setup and hold margins are thin: +5.7 ps at SS and +7.9 ps at FF. A top level
+  that times the block flat can read hold a few ps worse than the block alone.
+- The hand-off parasitics hold about 9% more wire capacitance than sign-off's own extraction.
+  Timed flat with them, the grade reads -0.52 ps of setup at SS where sign-off reads +5.66 ps
+  (within the read-back's 10 ps, but below zero). The Liberty models are written from them. The frozen build's models come within 19.7 ps of flat timing
+  against 23.52 ps (setup of `lkp_addr[78]` at SS), and their clock-to-output arcs are written
+  without the block's derates.
 - The SRAM clock lead windows are derived from one layout's slacks and rest on the fakeram7
-  model's single typical view, so they are estimates at SS and FF. The thinnest margin is 8.1 ps
-  at FF on the ECO build.
+  model's single typical view, so they are estimates at SS and FF. The thinnest margins are 8.1
+  ps at FF on the ECO build and 5.6 ps at FF on the grade.
 - Design review row 18 is checked at the ports only: a zero-delay simulation can't show a mix of
   payload bits, so the fabric run checks that a write in flight reaches the core (lost CYCLES
   counts, at least 4 against 6 to 10 measured).
@@ -87,6 +125,8 @@ none of it failing a check:
   the customer's word: the literal weakest-cell reading would ban only the hold buffers.
 - Parity errors come from a test hook in the macro models (`+sram_fault`), since no port can
   make one.
+- DRC is checked on samples of the die, and 332 of the 578 windows of each build, most of those
+  over the macros, have been checked by no run (`runs/drc-seeds.rst`).
 
 ## Test command
 
@@ -95,7 +135,8 @@ none of it failing a check:
 It runs the testbench, coverage and mutants through the sign-off command, and the unit tests of
 the reference model, of the project's own checks and of the view checks. CI (`.ci/run`) runs it
 after synthesis, the flow through placement with its guards, the equivalence check of the placed
-netlist against the RTL, the early sign-off groups and the four-state run.
+netlist against the RTL, the early sign-off groups and the four-state run, and beside them the
+speed grade's synthesis and the early sign-off groups on its netlist (`make grade-early`).
 
 ## What the project needs
 
@@ -115,10 +156,14 @@ netlist against the RTL, the early sign-off groups and the four-state run.
 | `make handoff` | the frozen build's views in `build/handoff/razgrad_uoc` (GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF per corner, SDC of modes `func` and `shift`), each read back against sign-off |
 | `make eco-layout` | the ECO of the late kit update on the frozen layout, in `build/eco/final` |
 | `make eco-handoff` | the same views of the ECO build in `build/eco/handoff/razgrad_uoc` |
-| `make views eco-views` | copies both builds' abstracts and Liberty models into `views/`, which the sign-off command compares with those just built |
-| `make signoff` | everything above from a clean checkout, with both sign-off runs and every project check |
+| `make grade-layout` | the speed grade, synthesized at 1,000 ps and laid out under the updated kit, in `build/grade/final` |
+| `make grade-handoff` | the same views of the grade in `build/grade/handoff/razgrad_uoc`, and its abstract against the released one |
+| `make grade-checks`, `make grade-check` | no banned cell, scan shift, SLVT share and SRAM clock lead of the grade, and the floorplan check on it |
+| `make views eco-views grade-views` | copies the builds' abstracts and Liberty models into `views/`, which the sign-off command compares with those just built |
+| `make signoff` | everything above from a clean checkout, with the three sign-off runs and every project check |
 | `make checks`, `make eco-checks` | four-state run, scan shift, SLVT share and SRAM clock lead of each build |
-| `make layout-check` | the floorplan check |
+| `make layout-check` | the floorplan check, with the as-built column widths |
+| `make placement-picture` | the placement picture, cells coloured by unit, in `build/layout/placement.png` |
 | `make pin-table` | the pin list of `doc/integration.rst` |
 | `make model` | the two Murphi models |
 
@@ -131,10 +176,10 @@ netlist against the RTL, the early sign-off groups and the four-state run.
 | `tb/` | the self-checking testbench |
 | `model/` | the Python reference model, its throughput study and the Murphi models |
 | `constraints/` | the SDC of modes `func` and `shift` |
-| `flow/` | floorplan, pins, power grid, scan, clock tree, routing, hand-off and view checks |
+| `flow/` | floorplan, pins, power grid, scan, clock tree, routing, hand-off and view checks, and the grade's settings (`flow/grade.mk`) |
 | `eco/` | the kit update, the routed ECO and the check of its changed instances |
-| `views/` | the committed abstracts and Liberty models of both builds |
+| `views/` | the committed abstracts and Liberty models of the three builds |
 | `scripts/`, `tests/` | the project's own checks, the record excerpts, and their tests and faults |
-| `signoff/` | the two sign-off configurations, the locked limits and the pending list |
+| `signoff/`, `designs/` | the three sign-off configurations, the locked limits, the pending list and the grade's design file |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names a particular tool |
