@@ -56,15 +56,18 @@ $(handoff_stem).lef $(handoff_stem).v &: $(HANDOFF_DB) flow/write_views.tcl
 # Parasitics
 # ASAP7 has one set of extraction rules, so the frozen build extracts once and every corner takes
 # that file, as sign-off does. A corner whose rules differ from the slow corner's is extracted
-# with its own.
-handoff_extract = VIEWS_DB=$(HANDOFF_DB) VIEWS_RULES=$(HANDOFF_RULES_$(1)) VIEWS_SPEF=$@ \
-  $(call laypnr_views,flow/write_parasitics.tcl,$(HANDOFF_WORK)/parasitics_$(1).log)
+# with its own. OpenROAD extracts them from the hand-off DEF, as sign-off does: laypnr's own
+# extraction gave 6% more capacitance in all on grade-3 with the same rules (185.9 against
+# 174.9 pF), and its net names pair with OpenROAD's but for nets without wires.
+handoff_extract = VIEWS_LEFS="$(ASAP7_LEFS)" VIEWS_DEF=$(HANDOFF_DEF) VIEWS_RULES=$(HANDOFF_RULES_$(1)) \
+  VIEWS_SPEF=$@ openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/write_parasitics.tcl \
+  > $(HANDOFF_WORK)/parasitics_$(1).log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/parasitics_$(1).log; exit 1; }
 
-$(handoff_stem)_SS.spef: $(HANDOFF_DB) flow/write_parasitics.tcl
+$(handoff_stem)_SS.spef: $(HANDOFF_DEF) flow/write_parasitics.tcl
 	mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(call handoff_extract,SS)
 
-$(handoff_stem)_TT.spef $(handoff_stem)_FF.spef: $(handoff_stem)_%.spef: $(HANDOFF_DB) $(handoff_stem)_SS.spef
+$(handoff_stem)_TT.spef $(handoff_stem)_FF.spef: $(handoff_stem)_%.spef: $(HANDOFF_DEF) $(handoff_stem)_SS.spef
 	if cmp -s $(HANDOFF_RULES_SS) $(HANDOFF_RULES_$*); then cp $(handoff_stem)_SS.spef $@; \
 	else $(call handoff_extract,$*); fi
 
@@ -120,11 +123,10 @@ handoff-check-gds:
 # model's arc. The tolerance is 2% of the build's core period, the share by which sign-off lets a
 # slack move between recorded runs: 23.52 ps for the released builds and 20 ps for the 1,000 MHz
 # grade, which sets HANDOFF_PERIOD_PS.
-# Rebuilt from the release 1.0 databases, the models stay within 19.7 ps of flat timing on the
-# frozen build (setup of lkp_addr[78] at SS) and 14.7 ps on the ECO build (clock-to-output of
-# lkp_miss_valid[3] at SS). Nearly all of that comes from the views' parasitics: laypnr extracts
-# about 9% more wire capacitance than sign-off does, and the frozen models written from sign-off's
-# own parasitics agree within 6.6 ps.
+# Rebuilt from the release 1.0 databases with OpenROAD's parasitics, the models stay within 6.6 ps
+# of flat timing on the frozen build and 7.3 ps on the ECO build (setup of fill_in_data[287] at
+# SS), and within 3.3 ps on grade-3. With laypnr's parasitics they had come to 19.7, 14.7 and
+# 13.0 ps.
 HANDOFF_PERIOD_PS ?= 1176
 MODEL_TOLERANCE_PERCENT ?= 2
 
