@@ -385,13 +385,15 @@ was then turned into a check, a flow run or a change to the documents.
        with one signal on A2 and A3 on the ``bld_uops[23]`` path). The
        models are now written input by input, the model check takes
        sign-off's driver, load and derates on both sides, and its tolerance
-       is 2% of each build's period. The rest, up to about 20 ps, comes from
-       the views' parasitics, which carry about 9% more wire capacitance
-       than sign-off extracts.
-     - the model read-back of every build at 2% of its period: frozen 19.71
-       ps of 23.52 (setup of ``lkp_addr[78]``, SS), ECO 14.74 ps, grade
-       13.01 ps of 20 (clock to ``fill_out_addr[14]``, SS), on release
-       1.0's databases and on grade-3
+       is 2% of each build's period. The rest, up to about 20 ps, came from
+       the views' parasitics: the router's extraction gave about 9% more
+       wire capacitance per net than sign-off's. The hand-off SPEF is now
+       extracted from the hand-off DEF as sign-off extracts it.
+     - the model read-back of every build at 2% of its period: frozen 6.57
+       ps of 23.52 and ECO 7.31 ps (setup of ``fill_in_data[287]``, SS) on
+       release 1.0's databases, grade 3.33 ps of 20 on grade-3; it fails on
+       a model of another corner and on a SPEF with a net dropped (fault
+       entries)
    * - 30
      - The hand-off GDS carries 74,786 DRC markers (75,362 in the ECO build)
        in rules that stock blocks break too, and the deck ran on 116 of the

@@ -277,9 +277,9 @@ The read-back holds each view to sign-off:
   flat timing of the sign-off netlist with the sign-off parasitics of the
   same corner, with sign-off's driver, load and derates, within 2% of the
   build's period: 23.52 ps for the released builds and 20 ps for the grade.
-  On the release 1.0 databases the frozen models stay within 19.7 ps (setup
-  of ``lkp_addr[78]`` at SS) and the ECO's within 14.7 ps. The grade's stay
-  within 13.0 ps (clock to ``fill_out_addr[14]`` at SS, run grade-3).
+  On the release 1.0 databases the frozen models stay within 6.6 ps and the
+  ECO's within 7.3 ps (setup of ``fill_in_data[287]`` at SS), and the
+  grade's within 3.3 ps (run grade-3).
 * The netlist with its SPEF and SDC: every loaded net has parasitics, every
   constraint matches, and the worst setup at SS and the worst hold at FF lie
   within 10 ps and 5 ps of sign-off's.
@@ -294,15 +294,12 @@ Timing model caveats
 * The setup and hold checks in the models include the block's own derates.
   The clock-to-output arcs are written without them (about 25 ps at SS), so
   the top level's own derate covers those arcs once.
-* The views' parasitics carry about 9% more wire capacitance than sign-off's
-  own extraction (median over 87,602 nets of the frozen build, 2% to 17%
-  between the 10th and 90th percentiles), and the models are written from
-  them. Nearly all of the models' remaining difference from flat timing
-  comes from that: written from sign-off's parasitics, the frozen models
-  agree within 6.6 ps. The grade's netlist timed with its hand-off SPEF
-  reads -0.52 ps of setup at SS where sign-off reads +5.66 ps (run
-  grade-3), so a top level that times the grade flat with these parasitics
-  sees a small miss that sign-off does not.
+* The SPEF files are extracted from the hand-off DEF the way sign-off
+  extracts its parasitics, and the models are written from them. The
+  router's own extraction, used before, carried about 9% more wire
+  capacitance per net (median over 87,602 nets of the frozen build), and
+  with it the grade's netlist read -0.52 ps of setup at SS where sign-off
+  reads +5.66 ps. With the present SPEF it reads +3.17 ps (run grade-3).
 * The models are timed input by input, as sign-off times. The first release
   1.0 models had timed inputs that carry one signal as switching together,
   which put the hold at ``bld_uops[23]`` 22.3 ps above flat timing at SS.

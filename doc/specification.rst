@@ -1177,7 +1177,7 @@ Placed cells, utilization       82,707, 56.9%
 SLVT share                      3.56% of cells             at most 35%
 Clock skew, port skew           22.2 ps, 13.2 ps
 Throughput                      5.45 micro-ops per cycle   at least 5
-Hand-off models                 13.0 ps from flat timing   20 ps
+Hand-off models                 3.3 ps from flat timing    20 ps
 Banned cells                    none                       none
 ==============================  =========================  ======================
 

@@ -11,8 +11,8 @@ read_verilog $views/$design.v
 link_design $design
 
 # Every net with a load must find its parasitics in the file. Outputs that drive nothing (the
-# carry of some adders, the unused bits of a tag row) have no wire, or no net at all, and are
-# passed over.
+# carry of some adders, the unused bits of a tag row) and inputs that nothing reads have no
+# wire, or no net at all, and are passed over.
 read_spef $views/${design}_$corner.spef
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
@@ -23,7 +23,17 @@ foreach line [split $report "\n"] {
   if {$name eq "" || [string match Found* $name]} {
     continue
   }
-  set net [get_nets -quiet -of_objects [get_pins $name]]
+  # A driver is a cell pin, or an input port, whose net has the port's name.
+  set driver [get_pins -quiet $name]
+  if {$driver ne ""} {
+    set net [get_nets -quiet -of_objects $driver]
+  } elseif {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    puts "no parasitics: $name, a driver that the netlist does not have"
+    incr missing
+    continue
+  }
   if {$net in {"" NULL}} {
     continue
   }

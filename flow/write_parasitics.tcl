@@ -1,6 +1,10 @@
 # Parasitics of the routed block with one corner's extraction rules
 
-read_db $::env(VIEWS_DB)
+# The extraction reads the hand-off DEF, as sign-off does, so that the parasitics are sign-off's.
+foreach lef $::env(VIEWS_LEFS) {
+  read_lef $lef
+}
+read_def $::env(VIEWS_DEF)
 
 # The technology LEF gives the cut layers no resistance, so they take the platform's values per
 # via, in ohms, before extraction.
@@ -10,5 +14,6 @@ dict for {layer ohms} $via_ohms {
   [$tech findLayer $layer] setResistance $ohms
 }
 
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(VIEWS_RULES)
 write_spef $::env(VIEWS_SPEF)

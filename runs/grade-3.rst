@@ -89,11 +89,24 @@ grade 1000). The grade's SRAM leads are 28.2 to 34.4 ps at SS, 22.0 to 28.8 ps a
 What is weak
 ------------
 
-The hand-off parasitics carry about 9% more wire capacitance than sign-off's own extraction, so
-the grade's netlist timed with its hand-off SPEF reads -0.52 ps of setup at SS where sign-off
-reads +5.66 ps. The read-back allows 10 ps and passes, but a top level that times the block
-flat with those parasitics sees a miss. The hand-off extraction has to come nearer sign-off's
-before release 1.1.
+The hand-off parasitics, from the router's extraction, carried about 9% more wire capacitance
+per net than sign-off's, so the grade's netlist timed with its hand-off SPEF read -0.52 ps of
+setup at SS where sign-off reads +5.66 ps. The read-back allows 10 ps and passed, but a top
+level timing the block flat with those parasitics would have seen a miss. On the same DEF with
+the same rules the router's extraction gives 185.9 pF in all and OpenROAD's, which sign-off
+uses, 174.9 pF. After the run the hand-off SPEF was made by OpenROAD from the hand-off DEF, and
+the grade's views were written again from this run's layout:
+
+::
+
+    VIEWS PASS: models within tolerance          (20.00 ps; worst 3.33 ps, setup of fill_in_data[208] at SS)
+    SS: worst setup slack 3.17 ps from the views, 5.66 ps at sign-off, difference -2.49 ps
+    FF: worst hold slack 7.91 ps from the views, 7.88 ps at sign-off, difference +0.03 ps
+    VIEWS PASS: netlist within tolerance
+
+The committed ``views/grade`` files are those. The released builds' models were written again
+the same way from release 1.0's databases: within 6.57 ps of flat timing on the frozen build and
+7.31 ps on the ECO build (setup of ``fill_in_data[287]`` at SS), against 23.52 ps.
 
 The setup and hold margins, +5.7 ps at SS and +7.9 ps at FF, are thin. They come from the input
 paths of ``ren_ready`` (640 ps of the 1,000 ps budget go to rename) and from the hold of the

@@ -69,10 +69,14 @@ there. Runs are listed in `runs/runs.csv`.
 | Coverage and mutants | 90% of lines and branches, 85% and 70% of mutants | 100% lines and branches, mutants 30 of 30, control 20 of 20 | same RTL | 100%, 100%, 100% | route-15, grade-3, sign-off coverage and mutants |
 | DRC and LVS | no class beyond a stock block's | 74,786 markers in 12 stock rules, none beyond, LVS clean | 75,362 in 13 stock rules, none beyond, LVS clean | 73,312 in 14 stock rules, none beyond, LVS clean | route-15, eco-5, grade-3, sign-off drc and lvs |
 | Banned cells of the late kit update | none left | 21,210 placed | 0 (23,078 changed instances listed) | none, synthesized without them | eco-5, grade-3, `make eco-check`, `make grade-checks` |
-| Hand-off views | read back against sign-off, models within 2% of the period | models 19.7 ps of 23.52, netlist 3.5 ps | models 14.7 ps, netlist 5.1 ps | models 13.0 ps of 20, netlist 6.2 ps | release 1.0 databases, grade-3, `make handoff`, `make eco-handoff`, `make grade-handoff` |
+| Hand-off views | read back against sign-off, models within 2% of the period | models 6.6 ps of 23.52, netlist 3.5 ps (route-15) | models 7.3 ps, netlist 5.1 ps (eco-5) | models 3.3 ps of 20, netlist 2.5 ps | release 1.0 databases, grade-3, `make handoff`, `make eco-handoff`, `make grade-handoff` |
 
 The released builds' models in `views/` were written again after release 1.0, from its
-databases (design review row 29), and their figures above are those of that read-back.
+databases, with sign-off's way of extracting the parasitics and of timing the inputs (design
+review row 29). Their model figures above are those of that read-back, against flat timing of the
+views' own netlist and parasitics, since release 1.0's sign-off folders were not kept. The
+netlist figures are release 1.0's, and the netlist read-back against a sign-off run comes again
+with release 1.1.
 
 The sign-off DRC deck checks a sample of the die's 10 um windows, 116 of 578 in release 1.0,
 drawn by a seed, and the DRC counts above are those of that sample. Two further seeds on both
@@ -108,11 +112,8 @@ against sign-off. Nothing is on the pending list. What is still open, none of it
   hand-off targets of every build, has not been run. `make signoff` now runs the grade too.
 - The speed grade's setup and hold margins are thin: +5.7 ps at SS and +7.9 ps at FF. A top level
   that times the block flat can read hold a few ps worse than the block alone.
-- The hand-off parasitics hold about 9% more wire capacitance than sign-off's own extraction.
-  Timed flat with them, the grade reads -0.52 ps of setup at SS where sign-off reads +5.66 ps
-  (within the read-back's 10 ps, but below zero). The Liberty models are written from them. The frozen build's models come within 19.7 ps of flat timing
-  against 23.52 ps (setup of `lkp_addr[78]` at SS), and their clock-to-output arcs are written
-  without the block's derates.
+- The Liberty models' clock-to-output arcs are written without the block's derates, which the
+  top level's own derate covers once (integration notes, Timing model caveats).
 - The SRAM clock lead windows are derived from one layout's slacks and rest on the fakeram7
   model's single typical view, so they are estimates at SS and FF. The thinnest margins are 8.1
   ps at FF on the ECO build and 5.6 ps at FF on the grade.
