@@ -39,9 +39,11 @@ gave SIGNOFF PASS (``runs/grade-3.rst``).
 The README gives each build's sign-off result and the run that made it.
 Release 1.0 (commit a34c0e7, runs route-15 and eco-5) built
 both layouts again from a clean clone: the frozen DEF is route-12's and the
-ECO DEF eco-3's, byte for byte, and the abstracts and Liberty models are the
-ones committed in ``views/``, so the figures below, read on route-12 and
-eco-3, are those of the release. The sha256 of every hand-off file of the release is in its record
+ECO DEF eco-3's, byte for byte, and the abstracts are the ones committed in
+``views/``, so the figures below, read on route-12 and eco-3, are those of
+the release. The Liberty models in ``views/`` were written again after the
+release from its databases (design review row 29), and differ from the
+release's own. The sha256 of every hand-off file of the release is in its record
 (``runs/release-1.0.rst``, section Views).
 
 Pins and floorplan

@@ -1066,7 +1066,9 @@ frozen DEF is the one of route-12 and route-13, byte for byte, and every
 figure equals the recorded baseline of route-13 and eco-3: setup +137.7 and
 +137.2 ps at SS, hold +7.8 and +12.9 ps at FF, static drop 0.57% and 0.58%,
 64.5 and 65.4 mW, 84,438 and 86,305 placed cells. The committed abstracts
-and Liberty models equal the ones that this run built. The record, with the
+and Liberty models equalled the ones that this run built. The models were
+written again afterwards from the release's databases, with sign-off's way
+of extracting parasitics and of timing inputs (design review row 29). The record, with the
 report excerpts and the weaknesses that no check fails, is
 ``runs/release-1.0.rst``.
 
