@@ -391,9 +391,10 @@ was then turned into a check, a flow run or a change to the documents.
        extracted from the hand-off DEF as sign-off extracts it.
      - the model read-back of every build at 2% of its period: frozen 6.57
        ps of 23.52 and ECO 7.31 ps (setup of ``fill_in_data[287]``, SS) on
-       release 1.0's databases, grade 3.33 ps of 20 on grade-3; it fails on
-       a model of another corner and on a SPEF with a net dropped (fault
-       entries)
+       release 1.0's databases, grade 3.33 ps of 20 on grade-3; route-16's
+       frozen netlist read-back within 0.15 ps of sign-off (was 3.5 ps); it
+       fails on a model of another corner and on a SPEF with a net dropped
+       (fault entries)
    * - 30
      - The hand-off GDS carries 74,786 DRC markers (75,362 in the ECO build)
        in rules that stock blocks break too, and the deck ran on 116 of the

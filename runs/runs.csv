@@ -28,3 +28,4 @@ drc-frozen-2,2026-12-21,21ea939,drc check alone at seed 2 on route-15's layout (
 drc-eco-0,2026-12-21,21ea939,drc check alone at seed 0 on eco-5's layout (PASS; the release's own draw again),not measured,not measured,not measured,not measured,0,12863,86305
 drc-eco-1,2026-12-21,21ea939,drc check alone at seed 1 on eco-5's layout (PASS; stock rules only),not measured,not measured,not measured,not measured,0,12863,86305
 drc-eco-2,2026-12-21,21ea939,drc check alone at seed 2 on eco-5's layout (PASS; stock rules only),not measured,not measured,not measured,not measured,0,12863,86305
+route-16,2026-12-21,2c12486,frozen build with the present code: whole sign-off run (SIGNOFF PASS; record 16 of 16),137.7,0,7.8,0,0,12372,84438

@@ -69,14 +69,15 @@ there. Runs are listed in `runs/runs.csv`.
 | Coverage and mutants | 90% of lines and branches, 85% and 70% of mutants | 100% lines and branches, mutants 30 of 30, control 20 of 20 | same RTL | 100%, 100%, 100% | route-15, grade-3, sign-off coverage and mutants |
 | DRC and LVS | no class beyond a stock block's | 74,786 markers in 12 stock rules, none beyond, LVS clean | 75,362 in 13 stock rules, none beyond, LVS clean | 73,312 in 14 stock rules, none beyond, LVS clean | route-15, eco-5, grade-3, sign-off drc and lvs |
 | Banned cells of the late kit update | none left | 21,210 placed | 0 (23,078 changed instances listed) | none, synthesized without them | eco-5, grade-3, `make eco-check`, `make grade-checks` |
-| Hand-off views | read back against sign-off, models within 2% of the period | models 6.6 ps of 23.52, netlist 3.5 ps (route-15) | models 7.3 ps, netlist 5.1 ps (eco-5) | models 3.3 ps of 20, netlist 2.5 ps | release 1.0 databases, grade-3, `make handoff`, `make eco-handoff`, `make grade-handoff` |
+| Hand-off views | read back against sign-off, models within 2% of the period | models 6.6 ps of 23.52, netlist 0.15 ps (route-16) | models 7.3 ps, netlist 5.1 ps (eco-5) | models 3.3 ps of 20, netlist 2.5 ps | release 1.0 databases, grade-3, `make handoff`, `make eco-handoff`, `make grade-handoff` |
 
 The released builds' models in `views/` were written again after release 1.0, from its
 databases, with sign-off's way of extracting the parasitics and of timing the inputs (design
-review row 29). Their model figures above are those of that read-back, against flat timing of the
-views' own netlist and parasitics, since release 1.0's sign-off folders were not kept. The
-netlist figures are release 1.0's, and the netlist read-back against a sign-off run comes again
-with release 1.1.
+review row 29). Run route-16 built the frozen build again with the present code: its DEF is
+release 1.0's byte for byte, its views equal the committed ones, and it gave SIGNOFF PASS with
+every recorded figure equal to release 1.0's (`runs/route-16.rst`). The ECO build's model figure
+is against flat timing of its views' own netlist and parasitics, and its netlist figure is
+eco-5's, since the ECO build was not run again.
 
 The sign-off DRC deck checks a sample of the die's 10 um windows, 116 of 578 in release 1.0,
 drawn by a seed, and the DRC counts above are those of that sample. Two further seeds on both
