@@ -392,9 +392,11 @@ was then turned into a check, a flow run or a change to the documents.
      - the model read-back of every build at 2% of its period: frozen 6.57
        ps of 23.52 and ECO 7.31 ps (setup of ``fill_in_data[287]``, SS) on
        release 1.0's databases, grade 3.33 ps of 20 on grade-3; route-16's
-       frozen netlist read-back within 0.15 ps of sign-off (was 3.5 ps); it
-       fails on a model of another corner and on a SPEF with a net dropped
-       (fault entries)
+       frozen netlist read-back within 0.15 ps of sign-off (was 3.5 ps);
+       release 1.1 from a clean clone: frozen 6.57 ps, ECO 7.31 ps and
+       grade 3.33 ps, netlists within 0.15, 0.32 and 2.49 ps of sign-off
+       (route-18, eco-6, grade-5); it fails on a model of another corner and
+       on a SPEF with a net dropped (fault entries)
    * - 30
      - The hand-off GDS carries 74,786 DRC markers (75,362 in the ECO build)
        in rules that stock blocks break too, and the deck ran on 116 of the
@@ -415,7 +417,7 @@ was then turned into a check, a flow run or a change to the documents.
      - minor
      - A release table in the README gives the release, its commit and its
        record.
-     - the README
+     - the README's release table, with releases 1.0 and 1.1
    * - 32
      - The plan scaled the port budgets with the period (470 to 400 ps in,
        590 to 500 ps out), which handed the block 70 to 95 ps of the

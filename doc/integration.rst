@@ -34,7 +34,8 @@ pins, macro places and grid, so the core's floorplan takes either grade. Its
 abstract is compared with the frozen build's after every build
 (``make grade-outline``). Its Liberty models and SDC carry the 1,000 ps
 period, and the top level must use the grade's views with it. Run grade-3
-gave SIGNOFF PASS (``runs/grade-3.rst``).
+gave SIGNOFF PASS (``runs/grade-3.rst``), and run grade-5, in release 1.1,
+gave it again under the release bars with the same figures.
 
 The README gives each build's sign-off result and the run that made it.
 Release 1.0 (commit a34c0e7, runs route-15 and eco-5) built
@@ -45,6 +46,13 @@ the release. The Liberty models in ``views/`` were written again after the
 release from its databases (design review row 29), and differ from the
 release's own. The sha256 of every hand-off file of the release is in its record
 (``runs/release-1.0.rst``, section Views).
+
+Release 1.1 (commit e4798aa, runs route-18, eco-6 and grade-5) built all
+three layouts again from a clean clone. The frozen and ECO DEFs are release
+1.0's byte for byte, and every abstract and Liberty model that it wrote equals
+the one committed in ``views/``, the rewritten models included, so the
+committed views are release 1.1's. The sha256 of its hand-off files is in its
+record (``runs/release-1.1.rst``, section Views).
 
 Pins and floorplan
 ==================

@@ -1165,7 +1165,10 @@ Results
 
 Run grade-3, a whole run of the grade's sign-off configuration at commit
 9d1126e, gave SIGNOFF PASS with 30 checks passed, the fault entries of the
-grade's own checks 9 of 9 (record ``runs/grade-3.rst``).
+grade's own checks 9 of 9 (record ``runs/grade-3.rst``). Run grade-5, the
+grade's part of release 1.1, gave SIGNOFF PASS under the release bars with 31
+checks passed, and each of its recorded figures equals grade-3's (the sign-off
+command's record check, 16 of 16).
 
 ==============================  =========================  ======================
 Figure                          grade-3                    Limit
@@ -1191,6 +1194,23 @@ cross a line of the centre channel, 408 to 631 of them the fill bus, and at
 the busiest line M7 is 74.9% used. Over D1 and T1, D2 and T2 and D3 and T3,
 961 to 1,011, 907 to 921 and 527 to 554 nets cross, on 49.7%, 44.8% and 26.9%
 of the M6 tracks.
+
+Release 1.1
+===========
+
+Release 1.1 is commit e4798aa, tagged ``v1.1``. ``make signoff`` with the
+sign-off command's release bars, from a clean clone of that commit with an
+empty ``HOME`` and an empty build folder, gave SIGNOFF PASS for the frozen
+build (run route-18, 31 checks passed), the ECO build (run eco-6, 32
+passed) and the speed grade (run grade-5, 31 passed), with an empty pending
+list and every project check passing, and ``make handoff``, ``make
+eco-handoff`` and ``make grade-handoff`` wrote and read back every build's
+views. The frozen and ECO DEFs are release 1.0's byte for byte, and every
+recorded figure of the three builds equals its baseline: setup +137.7, +137.2
+and +5.7 ps at SS, hold +7.8, +12.9 and +7.9 ps at FF, static drop 0.57%,
+0.58% and 0.62%, 64.5, 65.4 and 77.2 mW. The committed abstracts and Liberty
+models equal the ones that this run built. The record, with the report
+excerpts and the weaknesses that no check fails, is ``runs/release-1.1.rst``.
 
 References
 ==========

@@ -125,12 +125,15 @@ at each level, and ``cmp``)::
 
 The hand-off files of this run, with their sha256 (the GDS carries a time stamp, so only its
 content, not its hash, repeats from run to run; the three SPEF files of a build are one
-extraction, since ASAP7 has one set of RC rules)::
+extraction, since ASAP7 has one set of RC rules). The sizes of the GDS, the LEF and the netlist
+were first written here under the wrong build, each build's under the other, and were set right
+when release 1.1 built the same files again; the hashes were right. The other sizes were not
+checked again, since those files have been written differently since::
 
     build/handoff/razgrad_uoc/
-      razgrad_uoc.gds        146,241,408  8fb031a401869ffd874821db5da8bc9297139aa6cd4a078ee6aaa8b3889bae91
-      razgrad_uoc.lef            409,112  37668e51b74dbe7b2d10f2fbb29da51ca46351b766b2498c4fef8ecfea69c2e3
-      razgrad_uoc.v           16,826,642  2f2db5172a9ed464bf20bb21b3b7742283df03df668cb16f3d7adb37b06caee3
+      razgrad_uoc.gds        142,815,136  8fb031a401869ffd874821db5da8bc9297139aa6cd4a078ee6aaa8b3889bae91
+      razgrad_uoc.lef            409,108  37668e51b74dbe7b2d10f2fbb29da51ca46351b766b2498c4fef8ecfea69c2e3
+      razgrad_uoc.v           16,679,463  2f2db5172a9ed464bf20bb21b3b7742283df03df668cb16f3d7adb37b06caee3
       razgrad_uoc_SS.lib       6,708,457  f90cc7b789fa5f853f8a0f3bbd12d21af59b22ee1fe55f02d0e2803b8a91467f
       razgrad_uoc_TT.lib       6,798,733  1c0c6c409e395bc82a98ebcf695ac6addf53e8890decbf9324c00fa469cde366
       razgrad_uoc_FF.lib       6,742,616  19446a3c22ca36bb5f3aa5ed8ede6b03b139fe0c41ac458261570bc907c6a231
@@ -138,9 +141,9 @@ extraction, since ASAP7 has one set of RC rules)::
       razgrad_uoc_func.sdc     1,130,510  e3388de48dbe239652d21d0fb8a4514d453efeeef6e9582052a5cca67886a668
       razgrad_uoc_shift.sdc    1,132,946  f7b6cdd9b186bedea28b0b94b40b31633e1da0397618090473068cd6519953c3
     build/eco/handoff/razgrad_uoc/
-      razgrad_uoc.gds        142,815,136  7800989b3629632e9361c74681fc6c846080d5bdea9406fd566bb9014f29b6ea
-      razgrad_uoc.lef            409,108  d1c5e19befc1842f17f3686252587ecaf589bc2c6a2ddd4275a56a91774f7422
-      razgrad_uoc.v           16,679,463  82901def0b076ec3746855a0eb5f767f75f541fec32c99a95e17fe57dbb3efa2
+      razgrad_uoc.gds        146,241,408  7800989b3629632e9361c74681fc6c846080d5bdea9406fd566bb9014f29b6ea
+      razgrad_uoc.lef            409,112  d1c5e19befc1842f17f3686252587ecaf589bc2c6a2ddd4275a56a91774f7422
+      razgrad_uoc.v           16,826,642  82901def0b076ec3746855a0eb5f767f75f541fec32c99a95e17fe57dbb3efa2
       razgrad_uoc_SS.lib       6,688,744  a3954b31951219da633e0d2540a015813d414b7c3f2201d4394c05026ce10532
       razgrad_uoc_TT.lib       6,874,000  ec89356f0ba31e7e0197501020289a5f7728aa3c2f2e5e5d3d301c61bc187048
       razgrad_uoc_FF.lib       6,788,140  17c5eac39e6862b7c4c18c7fa60b28fb4d7ffa3505b0db64b4fdd8d7e6890d98

@@ -29,3 +29,8 @@ drc-eco-0,2026-12-21,21ea939,drc check alone at seed 0 on eco-5's layout (PASS; 
 drc-eco-1,2026-12-21,21ea939,drc check alone at seed 1 on eco-5's layout (PASS; stock rules only),not measured,not measured,not measured,not measured,0,12863,86305
 drc-eco-2,2026-12-21,21ea939,drc check alone at seed 2 on eco-5's layout (PASS; stock rules only),not measured,not measured,not measured,not measured,0,12863,86305
 route-16,2026-12-21,2c12486,frozen build with the present code: whole sign-off run (SIGNOFF PASS; record 16 of 16),137.7,0,7.8,0,0,12372,84438
+route-17,2026-12-21,e4798aa,release 1.1 first call from a clone with no locked copy beside it (frozen build; SIGNOFF PASS with lock not applicable; not the release),137.7,0,7.8,0,0,12372,84438
+grade-4,2026-12-21,e4798aa,release 1.1 first call (speed grade; SIGNOFF PASS with lock not applicable; the call was stopped in the ECO sign-off run; not the release),5.7,0,7.9,2,0,12759,82707
+route-18,2026-12-21,e4798aa,release 1.1: make signoff --release from a clean clone (frozen build; SIGNOFF PASS; record 16 of 16),137.7,0,7.8,0,0,12372,84438
+eco-6,2026-12-21,e4798aa,release 1.1: make signoff --release from a clean clone (ECO build; SIGNOFF PASS; record 16 of 16),137.2,0,12.9,0,0,12863,86305
+grade-5,2026-12-21,e4798aa,release 1.1: make signoff --release from a clean clone (speed grade; SIGNOFF PASS; record 16 of 16),5.7,0,7.9,2,0,12759,82707

@@ -16,16 +16,14 @@ clock tree), drawn by `make placement-picture`. D0 to D3 are the data macros and
 macros, and routing is left out. The routed pictures are kept with the runs, for release 1.0
 `runs/route-12.png` (the same routed DEF) and `runs/eco-5.png`.
 
-**Status: release 1.0 at commit a34c0e7 (see Releases); speed grade 1000 signed off, not yet
-released.** Release 1.0: `make signoff SIGNOFF_FLAGS=--release` from a clean clone of commit
-a34c0e7, with an empty `HOME` and an empty build folder, gave SIGNOFF PASS at both levels under
-the release bars, with every project check passing, and `make handoff eco-handoff` on the same
-clone wrote and read back both builds' views (runs route-15 and eco-5, record
-`runs/release-1.0.rst`). The RTL is the one frozen at commit 4402a6a with `QUEUE_DEPTH` 12.
-Since then the hand-off Liberty models of both released builds were written again (design review
-row 29), and the speed grade `razgrad_uoc_1000` was built and gave SIGNOFF PASS in a whole run of
-its own configuration with every project check passing (run grade-3, `runs/grade-3.rst`). Release
-1.1, one `make signoff --release` of all three levels from a clean clone, has not been run yet.
+**Status: release 1.1 at commit e4798aa (see Releases).** Release 1.1: `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of commit e4798aa, with an empty `HOME` and an empty
+build folder, gave SIGNOFF PASS at all three levels under the release bars, with every project
+check passing, and `make handoff eco-handoff grade-handoff` on the same clone wrote and read back
+every build's views (runs route-18, eco-6 and grade-5, record `runs/release-1.1.rst`). The frozen
+and ECO builds are release 1.0's layouts again, byte for byte, and the speed grade
+`razgrad_uoc_1000` runs the same RTL at 1,000 MHz in the released outline and pins. The RTL is the
+one frozen at commit 4402a6a with `QUEUE_DEPTH` 12.
 `signoff/pending` is empty. The weaknesses that no check fails are listed under Closed and open.
 
 ## Releases
@@ -33,51 +31,48 @@ its own configuration with every project check passing (run grade-3, `runs/grade
 | Release | Commit | Record |
 |---|---|---|
 | 1.0 | a34c0e7 | `runs/release-1.0.rst` |
+| 1.1 | e4798aa | `runs/release-1.1.rst` |
 
-The tag `v1.0` names commit a34c0e7, but a fresh clone of main does not bring the tag with it, so
-a release is found through this table.
+The tags `v1.0` and `v1.1` name those commits, but a fresh clone of main does not bring a tag
+with it, so a release is found through this table.
 
 ## Targets and results
 
 Three builds are handed over. The frozen build is the layout of the frozen RTL in the installed
 kit, and the ECO build is that layout after the late kit update, taken by ECO. The speed grade
 is a layout of its own of the same RTL at 1,000 MHz under the updated kit, in the released
-outline with the released pins. The frozen build's figures come from run route-15 and the ECO
-build's from run eco-5, the two halves of release 1.0 (`runs/release-1.0.rst`, one `make signoff
---release` at commit a34c0e7), and the grade's from run grade-3 (`runs/grade-3.rst`, a whole
-sign-off run of the grade at commit 9d1126e), unless a row names another run. Every figure of
-route-15 and eco-5 equals the recorded baseline of route-13 and eco-3 in `runs/signoff.csv` (the
-sign-off command's record check, 16 of 16 at each level). grade-3 wrote the grade's baseline
-there. Runs are listed in `runs/runs.csv`.
+outline with the released pins. The figures come from release 1.1 (`runs/release-1.1.rst`, one
+`make signoff --release` of all three levels at commit e4798aa): run route-18 for the frozen
+build, eco-6 for the ECO build and grade-5 for the grade, unless a row names another run. Every
+recorded figure of the three equals its baseline in `runs/signoff.csv` (route-13, eco-3 and
+grade-3; the sign-off command's record check, 16 of 16 at each level), and the frozen and ECO
+builds are release 1.0's layouts (route-15 and eco-5) byte for byte. Runs are listed in `runs/runs.csv`.
 
 | Target | Required | Frozen build | ECO build | Speed grade 1000 | Run |
 |---|---|---|---|---|---|
-| Core clock `clk`, SS 0.63 V 100 C, 5% OCV | 850 MHz (1.176 ns); the grade 1,000 MHz (1.000 ns) | +137.7 ps worst | +137.2 ps worst | +5.7 ps worst | route-15, eco-5, grade-3, sign-off slack |
-| Hold, every corner | no negative slack | +7.8 ps (FF) | +12.9 ps (FF) | +7.9 ps (FF) | route-15, eco-5, grade-3, sign-off slack |
-| Fabric clock `hclk` | 400 MHz, asynchronous | met, both modes | met, both modes | met, both modes | route-15, eco-5, grade-3, sign-off slack |
-| Scan shift | 100 MHz, 32 chains | slack met in mode `shift`, 32 chains shift | the same | the same | route-15, eco-5, grade-3, `make scan-shift`, `make grade-checks` |
-| Port budgets and skew at port registers | as the interface specification, in ps for every grade | met, port skew 13.6 ps | met, 14.4 ps | met, 13.2 ps | route-15, eco-5, grade-3, sign-off sdc and clocks |
-| Throughput, four-thread hit workload | at least 5 micro-ops per cycle | 5.45 | 5.45 (same RTL) | 5.45 | route-15, grade-3, sign-off bench (`+test=workload`) |
-| Lookup to queue write | at most 7 cycles | 7, also after a flush or resume | same RTL | same RTL | route-15, `+test=latency,redirect_rank` |
-| SRAM clock lead | inside the window of each corner (specification, SRAM clock lead window; the grade's in section Speed grade 1000) | 42.9 to 51.1 ps SS, 29.2 to 39.3 TT, 21.4 to 33.5 FF; 8.6 ps margin at least | 42.6 to 51.6, 28.7 to 40.1, 20.9 to 34.0; 8.1 ps | 28.2 to 34.4, 22.0 to 28.8, 18.7 to 26.2; 5.6 ps | route-15, eco-5, grade-3, `make clock-arrivals` |
-| Outline | 2:1, long edges north and south, 53% of the frozen netlist, at most 55,505.0 um2 | 333.18 x 166.59 um, 55,504 um2 | kept | the released outline and pins, compared with the released abstract | route-15, grade-3, `make layout-check`, `make grade-outline`, sign-off goals |
-| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 | M2 to M7 | route-15, eco-5, grade-3, sign-off routing |
-| SLVT share | at most 35% of cells | 2.35% | 2.30% | 3.56% | route-15, eco-5, grade-3, `make vt-share` |
-| Static IR drop | at most 1% per rail inside the block (the block's share of 3%), at each grade's own macro power | 0.57% | 0.58% | 0.62% | route-15, eco-5, grade-3, sign-off ir |
-| Power, workload run | reported | 64.5 mW | 65.4 mW | 77.2 mW | route-15, eco-5, grade-3, sign-off power |
-| Cells | about 50,000 (ceiling 100,000) | 67,030 from synthesis, 84,438 placed | 86,305 placed | 65,773 from synthesis, 82,707 placed | route-15, eco-5, grade-3, sign-off size and placement |
-| Coverage and mutants | 90% of lines and branches, 85% and 70% of mutants | 100% lines and branches, mutants 30 of 30, control 20 of 20 | same RTL | 100%, 100%, 100% | route-15, grade-3, sign-off coverage and mutants |
-| DRC and LVS | no class beyond a stock block's | 74,786 markers in 12 stock rules, none beyond, LVS clean | 75,362 in 13 stock rules, none beyond, LVS clean | 73,312 in 14 stock rules, none beyond, LVS clean | route-15, eco-5, grade-3, sign-off drc and lvs |
-| Banned cells of the late kit update | none left | 21,210 placed | 0 (23,078 changed instances listed) | none, synthesized without them | eco-5, grade-3, `make eco-check`, `make grade-checks` |
-| Hand-off views | read back against sign-off, models within 2% of the period | models 6.6 ps of 23.52, netlist 0.15 ps (route-16) | models 7.3 ps, netlist 5.1 ps (eco-5) | models 3.3 ps of 20, netlist 2.5 ps | release 1.0 databases, grade-3, `make handoff`, `make eco-handoff`, `make grade-handoff` |
+| Core clock `clk`, SS 0.63 V 100 C, 5% OCV | 850 MHz (1.176 ns); the grade 1,000 MHz (1.000 ns) | +137.7 ps worst | +137.2 ps worst | +5.7 ps worst | route-18, eco-6, grade-5, sign-off slack |
+| Hold, every corner | no negative slack | +7.8 ps (FF) | +12.9 ps (FF) | +7.9 ps (FF) | route-18, eco-6, grade-5, sign-off slack |
+| Fabric clock `hclk` | 400 MHz, asynchronous | met, both modes | met, both modes | met, both modes | route-18, eco-6, grade-5, sign-off slack |
+| Scan shift | 100 MHz, 32 chains | slack met in mode `shift`, 32 chains shift | the same | the same | route-18, eco-6, grade-5, `make scan-shift`, `make grade-checks` |
+| Port budgets and skew at port registers | as the interface specification, in ps for every grade | met, port skew 13.6 ps | met, 14.4 ps | met, 13.2 ps | route-18, eco-6, grade-5, sign-off sdc and clocks |
+| Throughput, four-thread hit workload | at least 5 micro-ops per cycle | 5.45 | 5.45 (same RTL) | 5.45 | route-18, grade-5, sign-off bench (`+test=workload`) |
+| Lookup to queue write | at most 7 cycles | 7, also after a flush or resume | same RTL | same RTL | route-18, `+test=latency,redirect_rank` |
+| SRAM clock lead | inside the window of each corner (specification, SRAM clock lead window; the grade's in section Speed grade 1000) | 42.9 to 51.1 ps SS, 29.2 to 39.3 TT, 21.4 to 33.5 FF; 8.6 ps margin at least | 42.6 to 51.6, 28.7 to 40.1, 20.9 to 34.0; 8.1 ps | 28.3 to 34.4, 22.0 to 28.8, 18.7 to 26.1; 5.6 ps | route-18, eco-6, grade-5, `make clock-arrivals` |
+| Outline | 2:1, long edges north and south, 53% of the frozen netlist, at most 55,505.0 um2 | 333.18 x 166.59 um, 55,504 um2 | kept | the released outline and pins, compared with the released abstract | route-18, grade-5, `make layout-check`, `make grade-outline`, sign-off goals |
+| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 | M2 to M7 | route-18, eco-6, grade-5, sign-off routing |
+| SLVT share | at most 35% of cells | 2.35% | 2.30% | 3.56% | route-18, eco-6, grade-5, `make vt-share` |
+| Static IR drop | at most 1% per rail inside the block (the block's share of 3%), at each grade's own macro power | 0.57% | 0.58% | 0.62% | route-18, eco-6, grade-5, sign-off ir |
+| Power, workload run | reported | 64.5 mW | 65.4 mW | 77.2 mW | route-18, eco-6, grade-5, sign-off power |
+| Cells | about 50,000 (ceiling 100,000) | 67,030 from synthesis, 84,438 placed | 86,305 placed | 65,773 from synthesis, 82,707 placed | route-18, eco-6, grade-5, sign-off size and placement |
+| Coverage and mutants | 90% of lines and branches, 85% and 70% of mutants | 100% lines and branches, mutants 30 of 30, control 20 of 20 | same RTL | 100%, 100%, 100% | route-18, grade-5, sign-off coverage and mutants |
+| DRC and LVS | no class beyond a stock block's | 74,786 markers in 12 stock rules, none beyond, LVS clean | 75,362 in 13 stock rules, none beyond, LVS clean | 73,312 in 14 stock rules, none beyond, LVS clean | route-18, eco-6, grade-5, sign-off drc and lvs |
+| Banned cells of the late kit update | none left | 21,210 placed | 0 (23,078 changed instances listed) | none, synthesized without them | eco-6, grade-5, `make eco-check`, `make grade-checks` |
+| Hand-off views | read back against sign-off, models within 2% of the period | models 6.6 ps of 23.52, netlist 0.15 ps | models 7.3 ps of 23.52, netlist 0.32 ps | models 3.3 ps of 20, netlist 2.5 ps | route-18, eco-6, grade-5, `make handoff`, `make eco-handoff`, `make grade-handoff` |
 
 The released builds' models in `views/` were written again after release 1.0, from its
 databases, with sign-off's way of extracting the parasitics and of timing the inputs (design
-review row 29). Run route-16 built the frozen build again with the present code: its DEF is
-release 1.0's byte for byte, its views equal the committed ones, and it gave SIGNOFF PASS with
-every recorded figure equal to release 1.0's (`runs/route-16.rst`). The ECO build's model figure
-is against flat timing of its views' own netlist and parasitics, and its netlist figure is
-eco-5's, since the ECO build was not run again.
+review row 29). Release 1.1 built every view again from a clean clone, and each abstract and
+model equals the committed one, byte for byte (`runs/release-1.1.rst`, section Views).
 
 The sign-off DRC deck checks a sample of the die's 10 um windows, 116 of 578 in release 1.0,
 drawn by a seed, and the DRC counts above are those of that sample. Two further seeds on both
@@ -105,12 +100,11 @@ specification gives the table by unit (section Planned size).
 
 Closed: design review rows 1 to 36 (`doc/design_review.rst`), each with its test or run, the RTL
 freeze at commit 4402a6a, release 1.0 (both builds SIGNOFF PASS under the release bars from a
-clean clone, with every project check), the speed grade's SIGNOFF PASS in run grade-3 with every
-project check, and the hand-off views of all three builds, committed in `views/` and read back
-against sign-off. Nothing is on the pending list. What is still open, none of it failing a check:
+clean clone, with every project check), release 1.1 (all three builds SIGNOFF PASS under the
+release bars from a clean clone, with every project check, and every build's views read back),
+and the hand-off views of all three builds, committed in `views/`. Nothing is on the pending
+list. What is still open, none of it failing a check:
 
-- Release 1.1, one `make signoff --release` of all three levels from a clean clone with the
-  hand-off targets of every build, has not been run. `make signoff` now runs the grade too.
 - The speed grade's setup and hold margins are thin: +5.7 ps at SS and +7.9 ps at FF. A top level
   that times the block flat can read hold a few ps worse than the block alone.
 - The Liberty models' clock-to-output arcs are written without the block's derates, which the
@@ -127,8 +121,12 @@ against sign-off. Nothing is on the pending list. What is still open, none of it
   the customer's word: the literal weakest-cell reading would ban only the hold buffers.
 - Parity errors come from a test hook in the macro models (`+sram_fault`), since no port can
   make one.
-- DRC is checked on samples of the die, and 332 of the 578 windows of each build, most of those
-  over the macros, have been checked by no run (`runs/drc-seeds.rst`).
+- DRC is checked on samples of the die, and 332 of the 578 windows of each released build, most
+  of those over the macros, have been checked by no run (`runs/drc-seeds.rst`). The grade has
+  been checked only at the command's own draw of 116 windows.
+- In `make grade-handoff` of release 1.1 the flow merged the grade's GDS once more, since its
+  merge step goes by file dates; the hand-off GDS is that second merge, of the same size
+  (`runs/release-1.1.rst`, section Views).
 
 ## Test command
 
