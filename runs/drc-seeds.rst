@@ -162,3 +162,25 @@ ones can therefore still sit in the unchecked part of the die, and only a run
 of the deck on every window would rule that out. No such run was made. The
 runs checked DRC only, and the other sign-off checks of these layouts are
 those of the release record.
+
+The speed grade at seeds 1 and 2
+--------------------------------
+
+After release 1.1 the check ran alone on grade-5's layout, in the release's clone, at seeds 1
+and 2, the two runs side by side at 6 threads each::
+
+    signoff run signoff/razgrad_uoc_1000.toml --only drc --seed S --out build/signoff/drc_grade_S -j 6
+
+=======  ====  =======  ===========  =============  =================  ========
+Build    Seed  Verdict  Time         Stock markers  Rule classes       Beyond
+                                                                       stock
+=======  ====  =======  ===========  =============  =================  ========
+grade    0     PASS     (grade-5)    73,312         14                 0
+grade    1     PASS     1,231 s      72,234         12                 0
+grade    2     PASS     1,263 s      74,701         12                 0
+=======  ====  =======  ===========  =============  =================  ========
+
+Each run checked 116 windows. The windows that these two draws picked were not recovered from
+their window files, so the grade's count of distinct windows checked is not given here; the
+die's grid is the released builds', but that the draws picked the same windows as theirs was
+not checked.

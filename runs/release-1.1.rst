@@ -231,8 +231,8 @@ fails a check:
 - The models' clock-to-output arcs carry no derate, which the top level's own derate covers once
   (integration notes, Timing model caveats).
 - DRC is checked on samples: 116 of the 578 windows of 10 um in each run here, 246 of each
-  released build over seeds 0 to 2 (``runs/drc-seeds.rst``), and only the command's own draw on
-  the grade.
+  released build over seeds 0 to 2 (``runs/drc-seeds.rst``); the grade passed at seeds 1 and 2
+  too after the release, with its distinct windows not counted.
 - Design review row 18 is checked at the ports only (lost CYCLES counts, at least 4 against 6 to
   10 measured).
 - The pipeline Murphi model at the design's sizes never reaches a queue of 12 written

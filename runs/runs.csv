@@ -34,3 +34,5 @@ grade-4,2026-12-21,e4798aa,release 1.1 first call (speed grade; SIGNOFF PASS wit
 route-18,2026-12-21,e4798aa,release 1.1: make signoff --release from a clean clone (frozen build; SIGNOFF PASS; record 16 of 16),137.7,0,7.8,0,0,12372,84438
 eco-6,2026-12-21,e4798aa,release 1.1: make signoff --release from a clean clone (ECO build; SIGNOFF PASS; record 16 of 16),137.2,0,12.9,0,0,12863,86305
 grade-5,2026-12-21,e4798aa,release 1.1: make signoff --release from a clean clone (speed grade; SIGNOFF PASS; record 16 of 16),5.7,0,7.9,2,0,12759,82707
+drc-grade-1,2026-12-21,58c6e69,drc check alone at seed 1 on grade-5's layout (PASS; stock rules only),not measured,not measured,not measured,not measured,0,12759,82707
+drc-grade-2,2026-12-21,58c6e69,drc check alone at seed 2 on grade-5's layout (PASS; stock rules only),not measured,not measured,not measured,not measured,0,12759,82707

@@ -122,8 +122,9 @@ list. What is still open, none of it failing a check:
 - Parity errors come from a test hook in the macro models (`+sram_fault`), since no port can
   make one.
 - DRC is checked on samples of the die, and 332 of the 578 windows of each released build, most
-  of those over the macros, have been checked by no run (`runs/drc-seeds.rst`). The grade has
-  been checked only at the command's own draw of 116 windows.
+  of those over the macros, have been checked by no run (`runs/drc-seeds.rst`). The grade passed at
+  seeds 0, 1 and 2 (116 windows each, stock rules only), but the distinct windows of its draws
+  were not counted.
 - In `make grade-handoff` of release 1.1 the flow merged the grade's GDS once more, since its
   merge step goes by file dates; the hand-off GDS is that second merge, of the same size
   (`runs/release-1.1.rst`, section Views).
