@@ -124,7 +124,7 @@ lines. A thread's occupancy is its queued micro-ops plus its slots in
 flight. A line granted in cycle *g* reserves four slots from the end of *g*.
 A short line of *c* micro-ops gives its 4 - *c* unused slots back at the end
 of *g* + 3, and its *c* micro-ops move from the slots to the queue at the end
-of *g* + 5, when they are written. For example, with rename stalled, 4
+of *g* + 5, when they are written. A line that misses on its tag gives nothing back then. For example, with rename stalled, 4
 micro-ops queued and ``QUEUE_DEPTH`` 12, two one-micro-op lines granted in
 *g* fill the thread to 12, the six unused slots come back at the end of
 *g* + 3, and the thread can be granted again in *g* + 4. A thread is eligible when it has a buffered line, is not
@@ -238,7 +238,7 @@ The register loads when it is empty or taken in that cycle. It takes
 min(6, queued) micro-ops from one thread. Threads with at least six queued
 micro-ops are served round robin. When no thread has six, the thread with
 the most queued micro-ops is served, and ties go by the same round robin,
-which starts after the last thread served. If the chosen thread is flushed
+which starts after the last thread served, and at thread 0 after reset. If the chosen thread is flushed
 in the same cycle, the register stays empty for a cycle.
 
 Load-store unit port
@@ -253,7 +253,8 @@ cycle *n* + 1.
 ``lsu_inv_valid`` in cycle *n* invalidates every line of ``lsu_inv_thread``.
 Lookups accepted from cycle *n* - 1 on miss on every line that the thread
 held, and every build of that thread accepted in cycle *n* or earlier is
-cancelled or cleared. Invalidates may come in consecutive cycles.
+cancelled or cleared. A cancelled build still in the build buffer leaves it
+at the end of cycle *n* + 1 without being picked, and holds no bank. Invalidates may come in consecutive cycles.
 
 Fill bus
 ========
@@ -304,10 +305,13 @@ with zero wait states and updates the fabric copy at once, and a read returns
 the fabric copy. STATUS[1] is high from a CONTROL write, or a reset that
 makes the fabric side resend CONTROL, until the core has taken the latest
 value. While several writes are in flight the core may skip the middle
-values, but it always ends on the last one. STATUS[0] is the core's reset
+values, but it always ends on the last one. The core takes a written value
+within 8 ``hclk`` cycles of the write's data phase, or 16 while another
+transfer is in flight. STATUS[0] is the core's reset
 flag brought over to ``hclk``, and STATUS reads 1 while the core is in reset.
 
-The CONTROL fields act as follows once the core has taken them.
+The CONTROL fields act as follows once the core has taken them. The counter
+enable may act one cycle before or after the other fields.
 
 * A disabled thread is never picked. Its requests are still accepted up to
   the buffer depth, its lookups in flight complete and its queue drains.
@@ -325,8 +329,9 @@ Counter      Increment
 CYCLES       1 every core cycle
 GRANTED      each line granted a bank, except the grants of a thread flushed
              in that cycle
-HITS         each hit line that leaves the crossbar, even if a flush later
-             drops it
+HITS         each hit line that leaves the crossbar for the queues, even if
+             a flush later drops it. A hit dropped there, behind an older
+             miss of its thread or by a flush in that cycle, is not counted.
 TAGMISS      each miss report whose cause is a tag miss
 PARMISS      each miss report whose cause is a tag or micro-op parity error
 CONFLICT     each cycle in which the second pick waits because its bank is
