@@ -62,8 +62,8 @@
       "+test=stall_full,short_return",
       "+test=flush_offsets",
       "+test=miss_resume,miss_order",
-      "+test=builds,entry_offset",
-      "+test=reset_core,reset_control",
+      "+test=builds,entry_offset,plru_order",
+      "+test=reset_core,reset_control,control_after_reset",
       "+test=reset_fabric,fabric_offsets",
       "+test=parity,short_parity,fault_slots +sram_fault",
       "+test=latency,redirect_rank",

@@ -5,7 +5,8 @@ Razgrad-UOC design review
 The architecture plan was read against the requirements before any design
 work. Each finding below gives the case that failed, its severity and the fix
 now in the Razgrad-UOC specification, and names the testbench run or flow run
-that covers it, with its result. The testbench runs passed in the sign-off
+that covers it, with its result. Rows 37 to 39 are faults of release 1.1's RTL
+against the interface specification and the specification. The testbench runs passed in the sign-off
 command's bench check at the RTL freeze (commit f78e99f) and in the whole
 sign-off runs route-6 and route-8.
 
@@ -466,3 +467,66 @@ was then turned into a check, a flow run or a change to the documents.
        after repair.
      - the clock arrival check of the grade: grade-3's leads keep 5.6 ps or
        more inside the derived windows (FF, bank 0 tag macro)
+   * - 37
+     - A lookup hit and a build of the same set picked one or two cycles
+       apart (all four ways valid, bits 000, hit on way 0). The build's way
+       choice did not see the hit, which was still in D or X, and the hit's
+       pseudo-LRU use landed after the build's or was dropped. A fifth line
+       replaced the line just hit (way 0) instead of way 2, and a rewrite
+       of way 3 left way 0 or way 2 as the victim instead of way 1. The
+       Builds section said that the build's update wins, against the
+       Pipeline section's bypass rule.
+     - moderate
+     - A build's use is held back to land three cycles after its compare,
+       as a hit's does, so every use lands in compare order. The way choice
+       applies the hits in D and X and the use landing in C. A hit dropped
+       after the choice has steered it but never changes the bits
+       (specification, Pipeline and Builds).
+     - ``+test=plru_order``: fails on release 1.1's RTL at one and two
+       cycles apart in cases A and B (the fifth line replaced L2 where L1
+       was expected), passes after the fix at -3, -2 and 1 to 5 cycles
+       apart, with and without an earlier hit, and with a flush of the hit's
+       thread in and before the build's compare; the reference model's unit
+       tests of the same cases; sign-off bench of RUN_ALL
+   * - 38
+     - After CONTROL writes that leave the request and acknowledge toggles
+       at one, a core reset made the core load the last payload (0x7D,
+       thread 1 disabled, or a write sent just before the reset) within two
+       cycles of leaving reset, instead of running on 0x7F until the fabric
+       side sends its copy again. The acknowledge holds through the core
+       reset, and the fabric side dropped the toggle to zero but left the
+       payload.
+     - serious
+     - While the fabric side sees the core in reset it drops the toggle with
+       the defaults as payload, the same request that a fabric reset
+       leaves. The core then answers it by loading 0x7F. A counter read that
+       is waiting still ends in ERROR, because the acknowledge only moves
+       when the core answers (specification, Configuration, counters and
+       the crossing).
+     - ``+test=control_after_reset``: fails on release 1.1's RTL (thread 1's
+       lookup in the first ready cycle after a 12 ns core reset is never
+       picked), passes after the fix (miss reported 6 cycles after it was
+       presented); ``+test=reset_core`` now also checks that the counter
+       read in flight at the core reset ends in ERROR or in OKAY with a
+       count from before the reset; sign-off bench of RUN_ALL
+   * - 39
+     - The core reset synchronizer's output fell as soon as ``rst_n`` fell,
+       at any point of the cycle. It is part of the fill stage 2 clock
+       gate's enable, so the latch could close on a changing input and give
+       the 624 payload flops a runt pulse, while ``fill_out_valid`` took
+       the same net through a synchronous reset and could resolve the other
+       way. The configuration acknowledge and the counter snapshot were
+       separate loads of the same net. Only the maximum delay from the
+       ``rst_n`` port bounded these paths.
+     - serious
+     - The synchronizer's second flop has no asynchronous clear, so the
+       reset reaches every register and clock gate enable at a clock edge,
+       as a timed path of ``clk`` (``hclk`` for the fabric reset). A second
+       chain that clears at once keeps ``lkp_ready`` and ``bld_ready`` low
+       from the moment ``rst_n`` falls. The logic enters reset at the
+       second edge after the input falls (interface specification, Resets).
+     - the sign-off slack check of RUN_ALL times the paths from
+       ``u_core_reset.second_stage`` to every load, the fill gate's enable
+       included, at every corner (excerpts in RUN_RECORD); a zero-delay run
+       can't show the split, and ``+test=reset_core`` checks the new edge
+

@@ -139,18 +139,20 @@ Every input is driven by a ``BUFx4`` in sign-off and every output carries
 Resets
 ======
 
-``rst_n`` (core) and ``hresetn`` (fabric) are active low, asserted
-asynchronously and released through a two-flop synchronizer in their own
-domain. They can be asserted and released in any order, and either can be
-used alone.
+``rst_n`` (core) and ``hresetn`` (fabric) are active low and may be asserted
+asynchronously. Each passes through a synchronizer in its own domain, and
+the logic enters reset at the second clock edge after the input falls and
+leaves it at the second edge after it rises. They can be asserted and
+released in any order, and either can be used alone.
 
 * Both clocks must run while either reset is asserted.
 * ``rst_n`` must stay low for at least 10 ns (four ``hclk`` cycles) so that
   the fabric side sees it.
-* A core reset alone drops ``lkp_ready`` and ``bld_ready`` at once, empties
-  the request buffers, the build buffer, the queues and the rename register,
+* A core reset alone drops ``lkp_ready`` and ``bld_ready`` at once and, from
+  the second ``clk`` edge, empties the request buffers, the build buffer, the queues and the rename register,
   invalidates every line, clears the counters and returns the core's copy of
-  CONTROL to its defaults. The fabric side keeps running, answers ID,
+  CONTROL to its defaults, on which the core runs until the fabric side
+  has sent its copy again. The fabric side keeps running, answers ID,
   CONTROL and STATUS, gives ERROR to a CONTROL write or counter read while
   the core is in reset, and sends CONTROL again when the core leaves reset.
 * A fabric reset alone resets the AHB-Lite slave and its copy of CONTROL and
@@ -166,21 +168,22 @@ Scan
 Scan is full, with 32 chains stitched by location after the first placement.
 Each chain is in one clock domain and starts at ``scan_in[i]`` and ends at
 ``scan_out[i]``. In shift mode ``scan_en`` is 1, both clocks run at 10 ns,
-every clock gate is forced on, and the reset synchronizers, which are outside
-the chains, hold the internal resets inactive. ``scan_en`` must be 0 in
-functional mode. The chain lengths on the frozen build (the project's scan
-shift check on route-12) are:
+every clock gate is forced on, and the reset synchronizers hold the internal
+resets inactive. Their second flops are on the chains, the flops that clear
+asynchronously are not. ``scan_en`` must be 0 in functional mode. The
+chain lengths on the frozen build (the project's scan shift check on
+RUN_FROZEN) are:
 
 =============================  ========  ===========  ======================
 Chains                         Clock     Flops        Polarity at scan_out
 =============================  ========  ===========  ======================
-0 to 30                        ``clk``   471 or 472   inverted on 14 chains
-31                             ``hclk``  64           not inverted
+0 to 30                        ``clk``   472 or 473   inverted on 19 chains
+31                             ``hclk``  65           inverted
 =============================  ========  ===========  ======================
 
 The scan flops (``SDFHx1``) have only an inverted output, so a chain with an
-odd number of them inverts. Chains 0, 2, 4, 6, 8, 11, 13, 15, 17, 19, 22, 24,
-26 and 28 are inverted. ``make scan-shift`` prints each chain's length and
+odd number of them inverts. Chains 1, 3, 4, 6, 8, 9, 11, 13, 14, 16, 17, 19,
+21, 22, 24, 26, 27, 29, 30 and 31 are inverted. ``make scan-shift`` prints each chain's length and
 polarity in ``build/checks/scan/trace.log``. The ECO swaps no scan flop and
 keeps every chain.
 

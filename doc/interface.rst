@@ -92,8 +92,8 @@ Port                Dir  Width  Edge   Clock  Budget  Use
 ``scan_out``        out  32     west   both   590     chain outputs
 ==================  ===  =====  =====  =====  ======  =========================================
 
-The resets are asserted asynchronously and released through a two-flop
-synchronizer in their own domain. ``scan_in[31]`` and ``scan_out[31]`` belong
+The resets are asserted asynchronously and pass through a synchronizer in
+their own domain. ``scan_in[31]`` and ``scan_out[31]`` belong
 to the chain of ``hclk`` flops and the other 31 chains to ``clk``.
 
 Lookup port
@@ -404,21 +404,26 @@ disabled or, after a resume, has no room in its queue.
 Resets
 ======
 
-Each reset is asserted asynchronously and released after two rising edges
-of its own clock. A port's logic leaves reset at the second rising edge of
-its clock after the reset input rises, when the release lies away from an
-edge as it does in simulation. In silicon one more edge can pass while the
-synchronizer settles. Both clocks must run during reset, and ``rst_n`` must
-stay low for at least 10 ns (four ``hclk`` cycles) so that STATUS[0] sees it.
+Each reset is asserted asynchronously and acts at the edges of its own
+clock. A port's logic enters reset at the second rising edge of its clock
+after the reset input falls, and leaves reset at the second rising edge after
+it rises, when the input changes away from an edge as it does in simulation.
+In silicon one more edge can pass in either case while the synchronizer
+settles. The first edge after the input falls is an ordinary edge. Both
+clocks must run during reset, and ``rst_n`` must stay low for at least 10 ns
+(four ``hclk`` cycles) so that STATUS[0] sees it.
 
 Core reset alone
 ----------------
 
-While ``rst_n`` is low, ``lkp_ready`` and ``bld_ready`` are low from the
-moment it falls, and the lookup, build, rename, load-store and fill ports
-accept nothing. At the first ``clk`` edge in reset ``ren_valid``,
-``lkp_miss_valid`` and ``fill_out_valid`` fall. The reset empties every
-request buffer, the build buffer, every queue and the rename output
+``lkp_ready`` and ``bld_ready`` are low from the moment ``rst_n`` falls,
+so no lookup or build is accepted in that cycle. At the next edge a flush,
+a resume and the rename, load-store and fill ports still act as usual. At
+the first ``clk`` edge in reset, the second after ``rst_n`` falls,
+``ren_valid``, ``lkp_miss_valid`` and ``fill_out_valid`` fall, and from then
+on the ports accept nothing until the logic leaves reset. A fill beat
+presented in either of the two cycles before that edge never appears on
+``fill_out_*``. The reset empties every request buffer, the build buffer, every queue and the rename output
 register, invalidates every line, clears the counters and returns the
 core's copy of CONTROL to 0x7F.
 
@@ -434,18 +439,19 @@ rises also ends in ERROR. ID, CONTROL and STATUS reads are answered as usual.
 Fabric reset alone
 ------------------
 
-From the first ``hclk`` edge after ``hresetn`` falls until the reset ends,
-the slave drives ``hreadyout`` high, ``hresp`` OKAY and ``hrdata`` zero, and
-ignores the bus. The reset returns the fabric copy of CONTROL to 0x7F and
-sets STATUS[1], and the defaults reach the core through the crossing within
-16 ``hclk`` cycles of the end of the reset. Until then the core keeps its old
-configuration. A CONTROL write or counter read whose transfer to the core has
-started when ``hresetn`` falls is completed first, so such a write reaches
-the core before the defaults, and the core never sees the payload change
-under a transfer. A write's transfer starts at the first ``hclk`` rising edge
-after its data phase, unless an earlier CONTROL update or counter read is
-still in flight. The lookup, build,
-rename, load-store and fill ports are not affected.
+From the first ``hclk`` edge in reset, the second after ``hresetn`` falls,
+until the reset ends, the slave drives ``hreadyout`` high, ``hresp`` OKAY
+and ``hrdata`` zero, and ignores the bus. The reset returns the fabric copy
+of CONTROL to 0x7F and sets STATUS[1], and the defaults reach the core
+through the crossing within 16 ``hclk`` cycles of the end of the reset.
+Until then the core keeps its old configuration. A CONTROL write or counter
+read whose transfer to the core has started by the first ``hclk`` edge after
+``hresetn`` falls is completed first, so such a write reaches the core
+before the defaults, and the core never sees the payload change under a
+transfer. A write's transfer starts at the first ``hclk`` rising edge after
+its data phase, unless an earlier CONTROL update or counter read is still in
+flight. The lookup, build, rename, load-store and fill ports are not
+affected.
 
 The first transfer may have its address phase in the first ``hclk`` cycle
 after the logic leaves reset. It is answered at once if it addresses ID,

@@ -130,13 +130,17 @@ Every cycle count of the design follows from this table.
   bits.
 * A parity miss decided in X clears the line's valid bit at the end of the
   next cycle, from a register.
-* The pseudo-LRU bits of a delivered hit are written at the end of the
-  cycle after X, from a register in the miss unit. A build's valid, owner and
-  pseudo-LRU bits are written at the end of D. Both updates are later than the
-  compare that decided them because the compare in C already uses the
-  macro's slow clock-to-output. Bypasses at T and C make every compare and
-  way choice see the state as if the update had landed at once, so the late
-  write is not visible at the ports.
+* The pseudo-LRU use of a delivered hit is written at the end of the cycle
+  after X, three cycles after its compare, from a register in the miss unit.
+  A build's valid and owner bits are written at the end of D, and its
+  pseudo-LRU use is held back in two registers so that it too lands three
+  cycles after its compare. The uses of a bank therefore land one a cycle, in
+  the order of their compares. All these updates are later than the compare
+  that decided them because the compare in C already uses the macro's slow
+  clock-to-output. Bypasses at T and C make every compare and way choice see
+  the state as if the update had landed at once, so the late write is not
+  visible at the ports. For a build's way choice that includes the hits still
+  in D and X (section Builds).
 * The micro-op parity of the data row is checked in D, straight after the
   macro, and travels to X as one bit. Checked after the crossbar it would
   add about 300 ps to X.
@@ -307,8 +311,21 @@ order of preference:
 It writes the chosen entry with the tag, count and parity bits that it
 computes, rewrites the other three entries of the row as read, writes the
 data row, sets the way's valid and owner bits and updates the pseudo-LRU
-bits. When a build's pseudo-LRU update and a hit's fall on one set in the same
-cycle, the build's is applied. When a build sets a valid bit on the edge that
+bits. The pseudo-LRU bits follow the uses of delivered hits and builds in the
+order of their compares, at any spacing. For example, with the bits at 000, a
+hit on way 0 followed one cycle later by a build of another line in the same
+set gives the victim way 2, and a build that rewrites way 3 leaves the bits
+at victim way 1.
+
+A build's way choice counts every hit of its set that compared before it and
+was not dropped before the build's C cycle. A hit that compared one or two
+cycles earlier is still in D or X then, where a flush, a squash behind an
+older miss of its thread or a parity miss can still drop it. Such a hit has
+steered that one choice as if it were delivered, but its use never reaches
+the bits. Waiting for the drop decision would put the kill input and the miss
+unit in front of the macro write in C.
+
+When a build sets a valid bit on the edge that
 a parity clear or an invalidate of another thread would clear it, the build
 wins, since the way then holds a new line.
 
@@ -376,34 +393,34 @@ Planned size
 
 The requirements estimate 50,000 standard cells. The plan corrected that to
 its trial synthesis at the depth the size rule picks, about 65,600 cells at
-depth 12. Synthesis of the RTL at commit 99a323f gives 67,038 cells, 14,696
-of them registers, in 26,891 um2 (the units' own report, ``units.txt`` in
-the synthesis folder):
+depth 12. Synthesis of the present RTL gives 65,837 cells, 14,730 of them
+registers, in 26,761 um2 (the units' own report, ``units.txt`` in the
+synthesis folder):
 
 =========================  ======  =====  =========  ==========
 Unit                       Count   Cells  Registers  Cells, all
 =========================  ======  =====  =========  ==========
-bank                       4       8,043  1,689      32,173
-micro-op queue             4       4,470  783        17,878
-request buffer             4       849    200        3,396
-selector                   1       2,647  535        2,647
-build buffer               1       2,205  621        2,205
-miss unit                  1       2,112  772        2,112
-drain                      1       1,688  394        1,688
-crossbar                   1       1,319  0          1,319
+bank                       4       7,706  1,697      30,823
+micro-op queue             4       4,524  783        18,097
+request buffer             4       844    200        3,378
+selector                   1       2,644  535        2,644
+build buffer               1       2,201  621        2,201
+miss unit                  1       2,102  772        2,102
+drain                      1       1,663  394        1,663
+crossbar                   1       1,325  0          1,325
 fill stage                 1       1,256  1,250      1,256
-counters                   1       1,227  271        1,227
-thread state               1       512    52         512
-configuration, AHB, rest   1       625    115        625
-total                                     14,696     67,038
+counters                   1       1,215  271        1,215
+thread state               1       509    52         509
+configuration, AHB, rest   1       624    115        624
+total                                     14,730     65,837
 =========================  ======  =====  =========  ==========
 
-The block is 17,000 cells, a third, above the requirements' figure, and 1,400
+The block is 16,000 cells, a third, above the requirements' figure, and 200
 above the plan's. Most of the difference sits in flops that the first estimate
 did not count. Each bank keeps 256 valid bits, 512 owner bits and 192
-pseudo-LRU bits in flops (960 of its 1,689 registers) so that a thread
+pseudo-LRU bits in flops (960 of its 1,697 registers) so that a thread
 invalidate takes one cycle, and its pipeline registers, tag compare and
-parity trees make up the rest of its 8,000 cells. The queues hold 4 x 12 micro-ops of 64 bits in
+parity trees make up the rest of its 7,700 cells. The queues hold 4 x 12 micro-ops of 64 bits in
 flops with their write rotation and six-wide read rotation. The fill bus
 passes 625 bits through two flop stages without logic. The depth cannot take
 the block below the plan's size, because the queues at the smallest legal
@@ -451,11 +468,19 @@ A fabric reset that finds a transfer in flight to a running core leaves the
 toggle and the payload alone, and the defaults, already marked pending, go
 out once that transfer is answered. Changing them on the reset edge would let
 the core, which may still be capturing the old payload one or two ``clk``
-edges later, take a mix of old and new bits. While the fabric side sees the
-core in reset, it drops the toggle to zero, the value the core's acknowledge
-resets to, and starts nothing, so no transfer is in flight when the core comes
-out of reset, and a fabric reset in the window before the fabric side sees
-that is harmless. At power-up both resets are asserted, so the fabric reset
+edges later, take a mix of old and new bits.
+
+While the fabric side sees the core in reset, it drops the toggle to zero
+and loads the payload with a configuration transfer of the defaults, the
+same request that a fabric reset leaves, and starts nothing else. The core's
+acknowledge holds through the core reset. If it was left at one, the core
+takes the dropped toggle as a new request when it leaves reset, loads 0x7F,
+the value that its reset already gave it, and answers. It therefore runs on
+the defaults until the fabric side sends its copy again, and never loads the
+payload of a transfer from before the reset. A counter read that was waiting
+has ended in ERROR by then, and the snapshot is not loaded. A fabric reset
+before the fabric side sees the core leave reset leaves the same request, so
+it is harmless. At power-up both resets are asserted, so the fabric reset
 acts at once and the channel starts in a defined state.
 
 The fabric side starts a transfer whenever none is in flight and the core
@@ -510,17 +535,30 @@ neighbours' own delays do not shrink with the clock.
 Resets
 ======
 
-``rst_n`` and ``hresetn`` are active low. Each passes through a reset
-synchronizer (``uoc_reset_sync``) in its own domain, two flops with an
-asynchronous clear that release on the clock. Every other flop takes its reset
-synchronously from the synchronized reset, because the kit's scan flops have
-no asynchronous reset. Data-path flops that need no reset have none. The
+``rst_n`` and ``hresetn`` are active low and may fall at any time. Each
+passes through a reset synchronizer (``uoc_reset_sync``) in its own domain.
+Its first flop clears asynchronously and its second is a plain flop, so the
+synchronized reset is asserted at the first clock edge after the input falls
+and released at the second edge after it rises. Every other flop takes its
+reset synchronously from the synchronized reset, because the kit's scan flops
+have no asynchronous reset. Data-path flops that need no reset have none. The
 synchronizer's output is ORed with ``scan_en``, so shifting never resets the
 logic.
 
+The synchronized reset changes only at clock edges and is timed as an
+ordinary path of its clock, to every register and to the enable of every
+clock gate it reaches. All of them therefore enter reset at one edge. A reset
+that fell in the middle of a cycle could reach a clock gate's latch in its
+setup window, or two registers that must agree (a valid bit and its data,
+the acknowledge toggle and the snapshot) on different sides of an edge. The
+second flop samples the first one's asynchronous fall, and the slack of the
+reset's paths is its settling time.
+
 ``lkp_ready`` and ``bld_ready`` are registered and also ANDed with the
-synchronized core reset, so they fall as soon as ``rst_n`` is asserted and
-no transfer is accepted while the logic behind them is in reset.
+synchronized core reset and with a second synchronizer of ``rst_n``, whose
+two flops both clear asynchronously. They fall as soon as ``rst_n`` is
+asserted, so no transfer is accepted while the logic behind them is in reset
+or about to enter it.
 
 A core reset alone clears the valid bits (and the pseudo-LRU bits), the
 request buffers, the build buffer, the queues, the thread state, the miss
@@ -605,10 +643,12 @@ until trial synthesis. At 53% utilization, macros included, the core needs
 315.6 by 157.8 um. We use 316 by 158 um (52.9%). The outline is fixed at RTL
 freeze from the trial numbers.
 
-Synthesis came out larger than this estimate, so the flow sizes the die from
-the frozen netlist at 53% utilization with the macros and a 2:1 aspect. At
-depth 12 that gives 333.18 by 166.59 um, and the columns below keep their
-order and widen with it. The layout of run route-12, which release 1.0 (run
+Synthesis came out larger than this estimate, so the die was sized from the
+netlist of the RTL freeze at 53% utilization with the macros and a 2:1
+aspect. At depth 12 that gave 333.18 by 166.59 um, and the columns below keep
+their order and widen with it. Every build of the repaired RTL takes that
+outline and its 2,531 signal pins from the released abstract
+(``views/frozen``), so the block keeps its place in the core's floorplan. The layout of run route-12, which release 1.0 (run
 route-15) rebuilt to the same DEF, holds 84,438 placed
 cells besides taps and fill (67,030 from synthesis, plus the clock tree and
 repair buffers) in 12,372 um2, 56% of the core with the macros.
@@ -931,54 +971,64 @@ together, because the sign-off command takes twelve. The parity runs need
 with a wrong bit, because no port can cause a parity error. The marker also
 chooses the slot and the bit, so a fault can sit in any micro-op slot, in an
 unused slot, or in a count or offset bit of a tag entry. Every core reset in
-the bench is asserted at a random point inside a cycle, ``lkp_ready`` and
-``bld_ready`` are checked 1 ps later, a fill is presented in the cycle before
-it and a build in the first ready cycle after it.
+the bench is asserted at a random point inside a cycle, and ``lkp_ready`` and
+``bld_ready`` are checked 1 ps later. A fill is presented in the cycle before
+it, which must appear, and in the cycle of the fall and the next, which must
+not, and a build in the first ready cycle after the reset.
 
-=========================  ==========================================================
-Run                        Checks
-=========================  ==========================================================
-``+test=workload``         four-thread hit workload, micro-ops per cycle to rename,
-                           activity for power
-``+test=stall_full``       rename stalled with four threads requesting, occupancy and
-                           overflow assertions
-``+test=flush_offsets``    a flush at every offset from grant to drain
-``+test=miss_resume``      a miss behind a queued line with rename stalled, build,
-                           resume and second lookup, exact micro-op sequence
-``+test=builds``           back-to-back builds to one bank, one set and one line
-``+test=reset_core``       core reset alone in mid-traffic, access in the first cycle
-                           after, fill fields held through the reset
-``+test=reset_fabric``     fabric reset alone in mid-traffic, access in the first
-                           cycle after
-``+test=parity``           parity error on line A and tag miss on A + 1 in one grant,
-                           two threads missing in one cycle
-``+test=latency``          7 cycles on every first-chance pick and after each flush
-                           and resume, a demoted thread redirected behind two level-1
-                           threads
-``+test=ahb``              registers, counters, error responses
-``+test=random``           random mix with invalidates and fill traffic
-``+test=sweep``            builds into every way of every set over four rounds,
-                           replacement order against the tree pseudo-LRU
-``+test=miss_order``       a miss with younger lines in flight and buffered, resume
-                           and second pass, rename order L0 to L8
-``+test=entry_offset``     lines from several start addresses of one window, a
-                           branch into a window, two lines of one bank in one pick
-``+test=short_parity``     a short line failing parity with rename stalled and 12
-                           queued, a short line squashed by an older miss
-``+test=redirect_rank``    a flushed thread's target against a resumed thread with
-                           a stale redirect that regains room in the same cycle
-``+test=short_return``     rename stalled, two one-micro-op lines granted in cycle
-                           *g*, the next grant in *g* + 4 after the D-stage return
-``+test=reset_control``    thread 0 and the counters disabled before a core reset,
-                           thread 0 served and CYCLES counting on the defaults
-                           until the fabric's resend
-``+test=fabric_offsets``   ``hresetn`` at 32 offsets one to three core cycles after
-                           a launch, with the ``hclk`` phase shifted; a CONTROL
-                           write in flight with the counters off must reach the
-                           core before the defaults (CYCLES loses counts)
-``+test=fault_slots``      parity faults in slots 1 to 3, in an unused slot (no
-                           miss), and in the count and offset bits of a tag entry
-=========================  ==========================================================
+===============================  ==========================================================
+Run                              Checks
+===============================  ==========================================================
+``+test=workload``               four-thread hit workload, micro-ops per cycle to rename,
+                                 activity for power
+``+test=stall_full``             rename stalled with four threads requesting, occupancy and
+                                 overflow assertions
+``+test=flush_offsets``          a flush at every offset from grant to drain
+``+test=miss_resume``            a miss behind a queued line with rename stalled, build,
+                                 resume and second lookup, exact micro-op sequence
+``+test=builds``                 back-to-back builds to one bank, one set and one line
+``+test=reset_core``             core reset alone in mid-traffic, access in the first cycle
+                                 after, fill fields held through the reset
+``+test=reset_fabric``           fabric reset alone in mid-traffic, access in the first
+                                 cycle after
+``+test=parity``                 parity error on line A and tag miss on A + 1 in one grant,
+                                 two threads missing in one cycle
+``+test=latency``                7 cycles on every first-chance pick and after each flush
+                                 and resume, a demoted thread redirected behind two level-1
+                                 threads
+``+test=ahb``                    registers, counters, error responses
+``+test=random``                 random mix with invalidates and fill traffic
+``+test=sweep``                  builds into every way of every set over four rounds,
+                                 replacement order against the tree pseudo-LRU
+``+test=miss_order``             a miss with younger lines in flight and buffered, resume
+                                 and second pass, rename order L0 to L8
+``+test=entry_offset``           lines from several start addresses of one window, a
+                                 branch into a window, two lines of one bank in one pick
+``+test=short_parity``           a short line failing parity with rename stalled and 12
+                                 queued, a short line squashed by an older miss
+``+test=redirect_rank``          a flushed thread's target against a resumed thread with
+                                 a stale redirect that regains room in the same cycle
+``+test=short_return``           rename stalled, two one-micro-op lines granted in cycle
+                                 *g*, the next grant in *g* + 4 after the D-stage return
+``+test=reset_control``          thread 0 and the counters disabled before a core reset,
+                                 thread 0 served and CYCLES counting on the defaults
+                                 until the fabric's resend
+``+test=fabric_offsets``         ``hresetn`` at 64 offsets from one ``hclk`` cycle before
+                                 a launch to three core cycles after it, with the
+                                 ``hclk`` phase shifted; a CONTROL
+                                 write in flight with the counters off must reach the
+                                 core before the defaults (CYCLES loses counts)
+``+test=fault_slots``            parity faults in slots 1 to 3, in an unused slot (no
+                                 miss), and in the count and offset bits of a tag entry
+``+test=plru_order``             a hit and a build of one full set picked -3 to 5 cycles
+                                 apart, a rewrite of the hit's set or a fifth line, with
+                                 and without an earlier hit, and with the hit's thread
+                                 flushed in and before the build's compare; the replaced
+                                 line found by lookups
+``+test=control_after_reset``    writes that leave both toggles at one, then a 12 ns core
+                                 reset from mid-cycle; the first lookup after it must be
+                                 picked at first chance on 0x7F
+===============================  ==========================================================
 
 The sign-off command checks the testbench on RTL and netlists, coverage and
 mutants, equivalence, clock-domain crossings, timing in both modes, the
@@ -1145,16 +1195,16 @@ hold, as the shorter period predicts. The repair kept it at 139 ps, well above
 the 53 ps that the released layout would have left, because it repaired those
 paths at the chosen lead.
 
-======  ===============  ===============  ==============  ================
-Corner  Lower end        Upper end        Window          grade-3 leads
-======  ===============  ===============  ==============  ================
-SS      -34.1, hold      139.1, input     -34.0 to 139.0  28.2 to 34.4
+======  ===============  =================  ==============  ================
+Corner  Lower end        Upper end          Window          grade-3 leads
+======  ===============  =================  ==============  ================
+SS      -34.1, hold      139.1, input       -34.0 to 139.0  28.2 to 34.4
         (bank 2 D)       setup (bank 3 T)
-TT      -6.1, hold       158.5, read      -6.0 to 158.5   22.0 to 28.8
+TT      -6.1, hold       158.5, read        -6.0 to 158.5   22.0 to 28.8
         (bank 2 D)       hold (bank 2 D)
-FF      13.1, hold       163.3, read      13.1 to 163.3   18.7 to 26.2
+FF      13.1, hold       163.3, read        13.1 to 163.3   18.7 to 26.2
         (bank 2 D)       hold (bank 2 D)
-======  ===============  ===============  ==============  ================
+======  ===============  =================  ==============  ================
 
 The thinnest margin is 5.6 ps at FF on the bank 0 tag macro, more than the
 2.2 ps by which the router's extraction and sign-off differ. The windows rest

@@ -3,7 +3,7 @@
 set block [ord::get_db_block]
 
 # Scan flops by clock and edge
-# A flop with a scan input is a scan flop. The reset synchronizers' flops have none and stay out.
+# A flop with a scan input is a scan flop. Flops that clear asynchronously have none and stay out.
 set domains {}
 set domain_of {}
 foreach clock [all_clocks] {

@@ -143,8 +143,8 @@ class PseudoLru:
     def __init__(self):
         self.bits = [[0, 0, 0] for _ in range(SETS)]
 
-    def touch(self, set_index, way):
-        bits = self.bits[set_index]
+    @staticmethod
+    def _touch(bits, way):
         if way < 2:
             bits[0] = 1
             bits[1] = 1 if way == 0 else 0
@@ -152,8 +152,14 @@ class PseudoLru:
             bits[0] = 0
             bits[2] = 1 if way == 2 else 0
 
-    def victim(self, set_index):
-        bits = self.bits[set_index]
+    def touch(self, set_index, way):
+        self._touch(self.bits[set_index], way)
+
+    def victim(self, set_index, uses=()):
+        """The victim once the uses given, oldest first, are applied on top of the bits."""
+        bits = list(self.bits[set_index])
+        for way in uses:
+            self._touch(bits, way)
         if bits[0] == 0:
             return bits[1]
         return 2 + bits[2]
@@ -176,6 +182,9 @@ class UopCache:
         # arrays
         self.entries = [[[Entry() for _ in range(WAYS)] for _ in range(SETS)] for _ in range(BANKS)]
         self.plru = [PseudoLru() for _ in range(BANKS)]
+
+        # uses on their way to the bits, as (landing cycle, bank, set, way)
+        self.plru_uses = []
 
         # per-thread state
         self.request_buffer = [[] for _ in range(THREADS)]
@@ -222,7 +231,8 @@ class UopCache:
     def install_line(self, line, thread, uops=None):
         """Place a valid line directly in the arrays, as a completed build would."""
         uops = default_uops(line) if uops is None else tuple(uops)
-        self._write_line(line, thread, uops)
+        way = self._write_line(line, thread, uops)
+        self.plru[line_bank(line)].touch(line_set(line), way)
 
     def corrupt_uop(self, line, thread, index):
         """Flip one bit of a stored micro-op so that its parity check fails."""
@@ -246,7 +256,7 @@ class UopCache:
             raise KeyError("line not present")
         return self.entries[line_bank(line)][line_set(line)][way]
 
-    def _build_way(self, line, thread):
+    def _build_way(self, line, thread, uses=()):
         bank, set_index = line_bank(line), line_set(line)
         ways = self.entries[bank][set_index]
         own = self.find_way(line, thread)
@@ -255,11 +265,22 @@ class UopCache:
         for way, entry in enumerate(ways):
             if not entry.valid:
                 return way
-        return self.plru[bank].victim(set_index)
+        return self.plru[bank].victim(set_index, uses)
 
-    def _write_line(self, line, thread, uops):
+    def _uses_ahead_of_build(self, bank, set_index):
+        """Ways of the set used by the compares ahead of a build's, oldest first. A hit still in
+        D or X counts even if a kill or the miss decision drops it later, because the bank
+        chooses the way before that is known."""
+        pending = sorted(self.plru_uses, key=lambda use: use[0])
+        ways = [way for _, use_bank, use_set, way in pending if (use_bank, use_set) == (bank, set_index)]
+        for lookup in self.x_stage + self.d_stage:
+            if lookup.hit and lookup.bank == bank and line_set(lookup.line) == set_index:
+                ways.append(lookup.way)
+        return ways
+
+    def _write_line(self, line, thread, uops, uses=()):
         bank, set_index = line_bank(line), line_set(line)
-        way = self._build_way(line, thread)
+        way = self._build_way(line, thread, uses)
         self.entries[bank][set_index][way] = Entry(
             valid=True,
             owner=thread,
@@ -270,7 +291,6 @@ class UopCache:
             uop_parity=tuple(even_parity(uop) for uop in uops),
             tag_parity_ok=True,
         )
-        self.plru[bank].touch(set_index, way)
         self._check_unique(bank, set_index)
         return way
 
@@ -396,7 +416,7 @@ class UopCache:
         next_miss_valid = [False] * THREADS
         next_miss_addr = list(self.lkp_miss_addr)
         miss_decided = [False] * THREADS
-        plru_touches = []
+        hit_uses = []
         parity_invalidate = None
         for lookup in sorted(self.x_stage, key=lambda item: item.port):
             thread = lookup.thread
@@ -416,7 +436,7 @@ class UopCache:
                     parity_invalidate = (lookup.bank, line_set(lookup.line), lookup.way)
                 continue
             next_port_stage.append(lookup)
-            plru_touches.append((lookup.bank, line_set(lookup.line), lookup.way))
+            hit_uses.append((self.cycle + 1, lookup.bank, line_set(lookup.line), lookup.way))
 
         # D: short-line slot return, then on to X
         for lookup in self.d_stage:
@@ -524,10 +544,21 @@ class UopCache:
         if self.parity_invalidate is not None:
             bank, set_index, way = self.parity_invalidate
             self.entries[bank][set_index][way].valid = False
+        build_uses = []
         if build_c is not None and not build_c.cancelled:
-            self._write_line(build_c.line, build_c.thread, build_c.uops)
-        for bank, set_index, way in plru_touches:
-            self.plru[bank].touch(set_index, way)
+            bank, set_index = build_c.bank, line_set(build_c.line)
+            uses = self._uses_ahead_of_build(bank, set_index)
+            way = self._write_line(build_c.line, build_c.thread, build_c.uops, uses)
+            build_uses.append((self.cycle + 3, bank, set_index, way))
+
+        # pseudo-LRU uses land three cycles after their compares
+        landed_banks = set()
+        for landing, bank, set_index, way in self.plru_uses:
+            if landing == self.cycle:
+                assert bank not in landed_banks, "two pseudo-LRU uses of one bank land in one cycle"
+                landed_banks.add(bank)
+                self.plru[bank].touch(set_index, way)
+        self.plru_uses = [use for use in self.plru_uses if use[0] > self.cycle] + hit_uses + build_uses
 
         # build buffer push and ready
         if inputs.bld_valid and self.bld_ready:

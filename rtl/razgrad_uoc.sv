@@ -66,20 +66,25 @@ module razgrad_uoc
 
   // Resets
   logic core_rst_n;
+  logic core_early_rst_n;
   logic fabric_rst_n;
 
-  uoc_reset_sync u_core_reset (
+  uoc_reset_sync #(
+    .EARLY (1'b1)
+  ) u_core_reset (
     .clk         (clk),
     .async_rst_n (rst_n),
     .scan_en     (scan_en),
-    .sync_rst_n  (core_rst_n)
+    .sync_rst_n  (core_rst_n),
+    .early_rst_n (core_early_rst_n)
   );
 
   uoc_reset_sync u_fabric_reset (
     .clk         (hclk),
     .async_rst_n (hresetn),
     .scan_en     (scan_en),
-    .sync_rst_n  (fabric_rst_n)
+    .sync_rst_n  (fabric_rst_n),
+    .early_rst_n ()
   );
 
   // Configuration in the core domain
@@ -111,6 +116,7 @@ module razgrad_uoc
     uoc_request_buffer u_buffer (
       .clk          (clk),
       .rst_n        (core_rst_n),
+      .early_rst_n  (core_early_rst_n),
       .push         (lkp_valid[t] & lkp_ready[t]),
       .push_line    (lkp_addr[ADDR_W*t +: ADDR_W]),
       .clear_flush  (lkp_flush[t]),
@@ -151,6 +157,7 @@ module razgrad_uoc
   uoc_build_buffer u_build_buffer (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .early_rst_n   (core_early_rst_n),
     .bld_valid     (bld_valid),
     .bld_thread    (bld_thread),
     .bld_addr      (bld_addr),

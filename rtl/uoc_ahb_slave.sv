@@ -107,10 +107,12 @@ module uoc_ahb_slave (
   // answered. While the core is in reset it captures nothing, and the reset then acts at once,
   // which also gives the channel a defined state at power-up.
   //
-  // Once the core is seen in reset, the toggle drops back to zero, the value that the core's
-  // acknowledge resets to. A transfer in flight is dropped that way (CONTROL goes again when
-  // the core leaves reset), so no transfer is in flight when the core comes out of reset and
-  // the fabric still sees it in reset, and a fabric reset in that window is harmless.
+  // Once the core is seen in reset, the toggle drops back to zero with the defaults as payload,
+  // the same request that the fabric reset leaves. The core's acknowledge holds through its
+  // reset. If it was left at one, the core answers this request as it leaves reset and loads
+  // 0x7F, the copy it already holds, never an older payload. A transfer in flight is dropped
+  // that way, and CONTROL goes again once the core is seen out of reset. A fabric reset in
+  // that window leaves the same request, so it is harmless.
   logic hold_transfer;
 
   assign hold_transfer = in_flight && !core_reset_sync;
@@ -125,6 +127,9 @@ module uoc_ahb_slave (
       end
     end else if (core_reset_sync) begin
       request_toggle <= 1'b0;
+      request_write <= 1'b1;
+      request_index <= 3'd0;
+      request_data <= CONTROL_DEFAULT;
     end else if (launch_update) begin
       request_toggle <= !request_toggle;
       request_write <= 1'b1;

@@ -128,6 +128,15 @@ module uoc_bank
   logic [SET_W-1:0]     d_set;
   logic                 build_cancel;
 
+  // Replacement uses on their way to the bits
+  logic                 x_build;
+  logic                 late_build;
+  logic [SET_W-1:0]     late_build_set;
+  logic [1:0]           late_build_way;
+  logic                 use_valid;
+  logic [SET_W-1:0]     use_set;
+  logic [1:0]           use_way;
+
   // T stage: tag read for the granted lookup or build
   logic [CARRIED_W-1:0] t_line;
   logic [SET_W-1:0]     t_set;
@@ -175,10 +184,9 @@ module uoc_bank
   logic [1:0]       c_inv_thread;
   logic             c_inv_self;
   logic [WAYS-1:0]  c_parity_hot;
-  logic             c_plru_here;
-  logic [1:0]       c_plru_way;
+  logic             c_use_here;
+  logic [1:0]       c_use_way;
   logic [WAYS-1:0]  c_build_hot;
-  logic [1:0]       c_build_way;
   logic             c_build_cancel;
   logic             c_build_same_thread;
 
@@ -219,9 +227,8 @@ module uoc_bank
       c_parity_hot[w] <= parity_inv_valid && parity_inv_set == t_set && parity_inv_way == 2'(w);
       c_build_hot[w] <= d_build && d_set == t_set && d_way == 2'(w);
     end
-    c_plru_here <= plru_hit_valid && plru_hit_set == t_set;
-    c_plru_way <= plru_hit_way;
-    c_build_way <= d_way;
+    c_use_here <= use_valid && use_set == t_set;
+    c_use_way <= use_way;
     c_build_cancel <= build_cancel;
     c_build_same_thread <= d_thread == t_thread;
   end
@@ -242,18 +249,19 @@ module uoc_bank
         own_valid[w] = c_read_valid[w] && c_read_owner[w] == c_thread && !c_inv_self && !c_parity_hot[w];
       end
     end
-    if (|c_build_hot)
-      set_plru = plru_touch(c_read_plru, c_build_way);
-    else if (c_plru_here)
-      set_plru = plru_touch(c_read_plru, c_plru_way);
-    else
-      set_plru = c_read_plru;
 
-    // A delivered hit updates the arrays a cycle after X. One that left X during T lands at the
-    // end of this cycle, so it is applied here for the way choice. No build is in D now, since
-    // the bank was busy.
-    if (plru_hit_valid && plru_hit_set == c_set)
-      set_plru = plru_touch(set_plru, plru_hit_way);
+    // Every use lands three cycles after its compare. The way choice applies, in compare order,
+    // the use that landed at the end of T, the one landing now, and the hits and build still in
+    // X and D. Those last two count although a kill or the miss unit may still drop them.
+    set_plru = c_read_plru;
+    if (c_use_here)
+      set_plru = plru_touch(set_plru, c_use_way);
+    if (use_valid && use_set == c_set)
+      set_plru = plru_touch(set_plru, use_way);
+    if (((x_valid && x_hit) || x_build) && x_line_stored[OFFSET_W +: SET_W] == c_set)
+      set_plru = plru_touch(set_plru, x_way);
+    if (d_valid && d_hit && d_set == c_set)
+      set_plru = plru_touch(set_plru, d_way);
   end
 
   // C stage: compare tag and entry offset in all ways
@@ -394,16 +402,31 @@ module uoc_bank
     end
   end
 
-  // Replacement: a build's update replaces a delivered hit's on the same set
-  always_comb begin
-    for (int s = 0; s < SETS; s++) begin
-      if (d_build && d_set == SET_W'(s))
-        plru_next[s] = plru_touch(plru[s], d_way);
-      else if (plru_hit_valid && plru_hit_set == SET_W'(s))
-        plru_next[s] = plru_touch(plru[s], plru_hit_way);
-      else
-        plru_next[s] = plru[s];
+  // Replacement uses
+  // A delivered hit reaches the bank a cycle after X, so a build's use is held back to the same
+  // point. Uses then land one a cycle, in the order of their compares.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      x_build <= 1'b0;
+      late_build <= 1'b0;
+    end else begin
+      x_build <= d_build;
+      late_build <= x_build;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    late_build_set <= x_line_stored[OFFSET_W +: SET_W];
+    late_build_way <= x_way;
+  end
+
+  assign use_valid = late_build | plru_hit_valid;
+  assign use_set = late_build ? late_build_set : plru_hit_set;
+  assign use_way = late_build ? late_build_way : plru_hit_way;
+
+  always_comb begin
+    for (int s = 0; s < SETS; s++)
+      plru_next[s] = (use_valid && use_set == SET_W'(s)) ? plru_touch(plru[s], use_way) : plru[s];
   end
 
   always_ff @(posedge clk) begin
@@ -465,19 +488,22 @@ module uoc_bank
   );
 
   // Invariants
-  assert property (@(posedge clk) disable iff (!rst_n) grant_valid |-> line_bank(grant_line) == 2'(BANK))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) grant_valid |-> line_bank(grant_line) == 2'(BANK))
     else $error("lookup granted to the wrong bank");
 
-  assert property (@(posedge clk) disable iff (!rst_n) build_grant_valid |-> line_bank(build_grant_line) == 2'(BANK))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) build_grant_valid |-> line_bank(build_grant_line) == 2'(BANK))
     else $error("build granted to the wrong bank");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(grant_valid && build_grant_valid))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(grant_valid && build_grant_valid))
     else $error("lookup and build granted together");
 
-  assert property (@(posedge clk) disable iff (!rst_n) c_build |-> !grant_valid && !build_grant_valid)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) c_build |-> !grant_valid && !build_grant_valid)
     else $error("bank granted during the C cycle of a build");
 
-  assert property (@(posedge clk) disable iff (!rst_n) (c_lookup || c_build) |-> (match & (match - 1'b1)) == '0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (c_lookup || c_build) |-> (match & (match - 1'b1)) == '0)
     else $error("two valid ways hold the same tag, offset and owner");
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(late_build && plru_hit_valid))
+    else $error("a build's and a hit's replacement use land in one cycle");
 
 endmodule

@@ -7,6 +7,7 @@ module uoc_build_buffer
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 early_rst_n,
 
   input  logic                 bld_valid,
   input  logic [1:0]           bld_thread,
@@ -96,13 +97,13 @@ module uoc_build_buffer
     end
   end
 
-  // Ready is low as soon as reset is asserted, ahead of its flop.
-  assign bld_ready = room & rst_n;
+  // Ready is low as soon as the reset input falls, ahead of its flop.
+  assign bld_ready = room & rst_n & early_rst_n;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(keep_first && keep_second && push))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(keep_first && keep_second && push))
     else $error("build accepted into a full buffer");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !pop || head_valid)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || head_valid)
     else $error("build popped from an empty buffer");
 
 endmodule

@@ -3,7 +3,9 @@
 // change through a two-flop synchronizer, load our copy of CONTROL or the counter
 // snapshot from the payload, and copy the request into our acknowledge toggle, which
 // crosses back. The acknowledge holds while the core is in reset, so a request that is
-// outstanding then is answered as soon as the core leaves reset.
+// outstanding then is answered as soon as the core leaves reset. The fabric drops its
+// toggle to zero with a CONTROL payload of the defaults while it sees the core in reset,
+// so that answer loads 0x7F.
 module uoc_config_core
   import uoc_pkg::*;
 (
@@ -40,7 +42,8 @@ module uoc_config_core
 
   assign request_pending = request_sync ^ acknowledge_toggle;
 
-  // The acknowledge is enabled by the reset rather than cleared by it
+  // The acknowledge is enabled by the reset rather than cleared by it. The reset changes at clock
+  // edges only, so the acknowledge and the snapshot load at the same edge or neither does.
   always_ff @(posedge clk) begin
     if (rst_n) begin
       acknowledge_toggle <= request_sync;

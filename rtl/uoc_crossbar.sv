@@ -92,10 +92,10 @@ module uoc_crossbar
         port_claims[p][b] = claim[b][p];
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) (port_claims[0] & (port_claims[0] - 1'b1)) == '0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (port_claims[0] & (port_claims[0] - 1'b1)) == '0)
     else $error("two banks drive port 0");
 
-  assert property (@(posedge clk) disable iff (!rst_n) (port_claims[1] & (port_claims[1] - 1'b1)) == '0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (port_claims[1] & (port_claims[1] - 1'b1)) == '0)
     else $error("two banks drive port 1");
 
 endmodule

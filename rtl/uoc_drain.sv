@@ -134,7 +134,7 @@ module uoc_drain
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (winner & (winner - 1'b1)) == '0)
     else $error("more than one drain winner");
 

@@ -176,11 +176,11 @@ module uoc_miss_unit
   end
 
   // Invariants
-  assert property (@(posedge clk) disable iff (!rst_n) &xbar_valid |-> xbar_bank[1:0] != xbar_bank[3:2])
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) &xbar_valid |-> xbar_bank[1:0] != xbar_bank[3:2])
     else $error("both ports from one bank");
 
   for (genvar t = 0; t < THREADS; t++) begin : miss_pulse
-    assert property (@(posedge clk) disable iff (!rst_n) lkp_miss_valid[t] |=> !lkp_miss_valid[t])
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lkp_miss_valid[t] |=> !lkp_miss_valid[t])
       else $error("miss reported in two consecutive cycles");
   end
 

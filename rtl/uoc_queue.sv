@@ -164,11 +164,11 @@ module uoc_queue
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     clear || (6'(queued) + 6'(written) <= 6'(QUEUE_DEPTH)))
     else $error("queue overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !drained || (drain_count == available))
     else $error("drain count is not the available count");
 

@@ -8,6 +8,7 @@ module uoc_request_buffer
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              early_rst_n,
 
   input  logic              push,
   input  logic [ADDR_W-1:0] push_line,
@@ -71,14 +72,14 @@ module uoc_request_buffer
   assign head_line = entry[read_pointer];
   assign second_line = entry[read_pointer + 2'd1];
 
-  // The ready flop only tracks room. Halt and the core reset level are applied after it,
-  // so ready falls in the cycle the miss is reported and as soon as reset is asserted.
-  assign ready = room & !halt & rst_n;
+  // The ready flop only tracks room. Halt and both copies of the core reset are applied after it,
+  // so ready falls in the cycle the miss is reported and as soon as the reset input falls.
+  assign ready = room & !halt & rst_n & early_rst_n;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !push || (count < 3'(BUFFER_DEPTH)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || (count < 3'(BUFFER_DEPTH)))
     else $error("request pushed into a full buffer");
 
-  assert property (@(posedge clk) disable iff (!rst_n) {1'b0, pop_count} <= count)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) {1'b0, pop_count} <= count)
     else $error("more lines granted than the buffer holds");
 
 endmodule

@@ -307,19 +307,19 @@ module uoc_selector
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) lines_this_cycle <= 3'd2)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lines_this_cycle <= 3'd2)
     else $error("more than two lines granted in one cycle");
 
   for (genvar b = 0; b < BANKS; b++) begin : gen_bank_checks
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                      (({take_head[b], take_second[b]} & ({take_head[b], take_second[b]} - 8'd1)) == 8'd0))
       else $error("bank %0d granted to two lines", b);
-    assert property (@(posedge clk) disable iff (!rst_n) !(bank_blocked[b] && (|take_any[b])))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bank_blocked[b] && (|take_any[b])))
       else $error("bank %0d granted to a lookup while a build holds it", b);
   end
 
   for (genvar t = 0; t < THREADS; t++) begin : gen_thread_checks
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                      !(first_head[t] || second_head[t]) || eligible[t])
       else $error("thread %0d granted while not eligible", t);
   end
@@ -330,9 +330,9 @@ module uoc_selector
 
     assign others_waiting = eligible & redirect_pending & ~(THREADS'(1) << t);
 
-    assert property (@(posedge clk) disable iff (!rst_n) !(first_second[t] && others_waiting != '0))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(first_second[t] && others_waiting != '0))
       else $error("thread %0d took two lines while another thread waits on a redirect", t);
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                      (eligible[t] && redirect_pending[t] && head_free[t]
                       && !(second_pick[t] && second_clash[t])
                       && (others_waiting & (others_waiting - 1'b1)) == '0)

@@ -122,13 +122,13 @@ module uoc_thread_state
   end
 
   for (genvar t = 0; t < THREADS; t++) begin : gen_checks
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                      ({1'b0, inflight[5*t +: 5]} + {1'b0, queued[5*t +: 5]}) <= 6'(QUEUE_DEPTH))
       else $error("thread %0d occupancy exceeds the queue depth", t);
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                      lkp_flush[t] || squash[t] || !remaining[t][5])
       else $error("thread %0d returned more slots than it reserved", t);
-    assert property (@(posedge clk) disable iff (!rst_n) redirect[2*t +: 2] != 2'd3)
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) redirect[2*t +: 2] != 2'd3)
       else $error("thread %0d holds an unknown redirect kind", t);
   end
 

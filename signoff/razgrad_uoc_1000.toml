@@ -86,7 +86,7 @@ reason = "counter snapshot, held by the core side after its acknowledge and read
 scheme = "reset"
 from = ["rst_n", "hresetn"]
 modes = ["func"]
-reason = "each reset is asserted asynchronously and released through its own two-flop synchronizer"
+reason = "each reset input is asserted asynchronously into its synchronizer, which passes it to the logic at a clock edge and releases it after two; the core reset has a second chain, cleared at once, for lkp_ready and bld_ready"
 
 [[crossing]]
 scheme = "other"

@@ -624,3 +624,107 @@ def test_short_line_squashed_by_an_older_miss_keeps_occupancy_exact(depth):
         check_exact_occupancy(cache, 0)
     assert occupancy == [depth, depth, depth, depth - 3, depth - 3, depth - 8, depth - 8, depth - 8]
     assert len(cache.queue[0]) == depth - 8 and cache.halt[0]
+
+
+# pseudo-LRU order
+
+def full_set(cache):
+    """Lines 0 to 3 of one bank and set in ways 0 to 3 with the bits at victim way 0, and a fifth
+    line of that set."""
+    lines = [0x1000 + 0x2000 * index for index in range(5)]
+    for line in lines[:4]:
+        cache.install_line(line, 0)
+    assert [cache.find_way(line, 0) for line in lines[:4]] == [0, 1, 2, 3]
+    assert cache.plru[line_bank(lines[0])].victim(line_set(lines[0])) == 0
+    return lines
+
+
+def hit_then_build(distance, built, flush_cycle=None):
+    """A hit on line 0 picked in cycle 0 and a build of the given line picked in cycle distance.
+    Returns the build's way, the set's victim once every use has landed, and the queue writes."""
+    cache = UopCache()
+    lines = full_set(cache)
+    cache.request_buffer[0] = [lines[0]]
+    writes = []
+    for cycle in range(12):
+        inputs = Inputs()
+        if cycle == distance - 1:
+            inputs.bld_valid = True
+            inputs.bld_thread = 0
+            inputs.bld_addr = lines[built]
+        inputs.lkp_flush[0] = cycle == flush_cycle
+        record = cache.step(inputs)
+        if cycle == 0:
+            assert record.grants == [(0, lines[0], 0)]
+        if cycle == distance:
+            assert record.build_grant.line == lines[built]
+        writes += [lookup.line for lookup in record.queue_writes]
+    bank, set_index = line_bank(lines[0]), line_set(lines[0])
+    return cache.find_way(lines[built], 0), cache.plru[bank].victim(set_index), writes
+
+
+# From 000 a hit on way 0 makes way 2 the victim. A fifth line takes it, and both that build and
+# a rebuild of way 3 leave way 1 the victim.
+@pytest.mark.parametrize("distance", (1, 2, 3, 4))
+@pytest.mark.parametrize("built, way", [(4, 2), (3, 3)])
+def test_build_picked_just_after_a_hit_of_its_set_sees_the_hit(distance, built, way):
+    found, victim, writes = hit_then_build(distance, built)
+    assert writes == [0x1000]
+    assert found == way
+    assert victim == 1
+
+
+# The hit is in C in cycle 2, D in 3, X in 4 and Q in 5, and the build compares in cycle 3. A kill
+# from the build's compare on still leaves the hit in its way choice, but only a hit delivered at
+# X moves the bits.
+@pytest.mark.parametrize("flush_cycle, way, victim", [(2, 0, 2), (3, 2, 0), (4, 2, 0), (5, 2, 1)])
+def test_hit_flushed_near_a_build_of_its_set(flush_cycle, way, victim):
+    found, final_victim, writes = hit_then_build(1, 4, flush_cycle)
+    assert writes == []
+    assert found == way
+    assert final_victim == victim
+
+
+def test_hit_with_a_parity_miss_steers_a_build_but_never_moves_the_bits():
+    cache = UopCache()
+    lines = full_set(cache)
+    cache.corrupt_uop(lines[0], 0, 2)
+    cache.request_buffer[0] = [lines[0]]
+    bank, set_index = line_bank(lines[0]), line_set(lines[0])
+    misses = []
+    for cycle in range(12):
+        if cache.lkp_miss_valid[0]:
+            misses.append(cache.lkp_miss_addr[0])
+        inputs = Inputs()
+        if cycle == 1:
+            inputs.bld_valid = True
+            inputs.bld_thread = 0
+            inputs.bld_addr = lines[4]
+        cache.step(inputs)
+
+    # built in C in cycle 4, the hit's X, and the parity clear of way 0 lands in cycle 5
+    assert misses == [lines[0]]
+    assert cache.find_way(lines[4], 0) == 2
+    assert cache.find_way(lines[0], 0) is None
+    assert cache.plru[bank].victim(set_index) == 0
+
+
+# From 000 the hit on way 1 makes way 2 the victim, the first build takes way 2 and the second way
+# 0. The second build compares while the hit's use is landing and the first build is in X.
+def test_hit_and_two_builds_of_one_set_follow_compare_order():
+    cache = UopCache()
+    lines = full_set(cache)
+    fifth, sixth = lines[4], lines[4] + 0x2000
+    cache.request_buffer[0] = [lines[1]]
+    for cycle in range(12):
+        inputs = Inputs()
+        if cycle in (0, 2):
+            inputs.bld_valid = True
+            inputs.bld_thread = 0
+            inputs.bld_addr = fifth if cycle == 0 else sixth
+        record = cache.step(inputs)
+        if cycle in (1, 3):
+            assert record.build_grant is not None
+    assert cache.find_way(fifth, 0) == 2
+    assert cache.find_way(sixth, 0) == 0
+    assert cache.plru[line_bank(fifth)].victim(line_set(fifth)) == 3

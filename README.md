@@ -90,7 +90,7 @@ so 12 is nearest, and the model gives 5.45 micro-ops per cycle there (5.11 with 
 gave no verdict. The cause was the queue's pointer states past the last entry, where the RTL read
 outside its array. Those states now read zero, and the proof at 12 passes.
 
-Synthesis gives 67,038 cells at depth 12, 14,696 of them registers, against the 50,000 of the
+Synthesis gives 65,837 cells at depth 12, 14,730 of them registers, against the 50,000 of the
 requirements and the plan's corrected 65,600. The difference sits mostly in flops the first
 estimate left out: valid, owner and replacement bits kept in flops for a one-cycle invalidate,
 the queues' 48 micro-ops of 64 bits each, and the 1,250 flops of the fill bus. The
