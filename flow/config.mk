@@ -34,13 +34,19 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
+# The outline and every pin are release 1.1's, read from the committed abstract, so the block
+# keeps its place in the core's floorplan. Utilization and aspect only size a first outline
+# when no abstract is given.
 export FLOORPLAN_UTILIZATION = 53
 export FLOORPLAN_ASPECT_RATIO = 2
+export RELEASED_ABSTRACT = $(project_dir)/views/frozen/razgrad_uoc.lef
 export PRE_FLOORPLAN_TCL = $(flow_dir)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(flow_dir)/scan_insert.tcl
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
-export IO_CONSTRAINTS = $(flow_dir)/pins.tcl
+export FOOTPRINT_TCL = $(flow_dir)/released_pins.tcl
+export IO_CONSTRAINTS =
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/fixed_pins_place.tcl
 export PDN_TCL = $(flow_dir)/pdn.tcl
 export POST_PDN_TCL = $(flow_dir)/post_pdn.tcl
 

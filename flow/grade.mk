@@ -15,14 +15,6 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* \
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL DHL*_ASAP7_75t_R DHL*_ASAP7_75t_SL \
   DLL*_ASAP7_75t_R DLL*_ASAP7_75t_SL $(BANNED_CELLS)
 
-# Released outline, pins, macros and grid
-# The outline and every pin come from the released block's abstract. Macro places and the grid
-# follow from the outline by the same scripts, so they equal the released block's.
-export RELEASED_ABSTRACT = $(project_dir)/views/frozen/razgrad_uoc.lef
-export FOOTPRINT_TCL = $(flow_dir)/released_pins.tcl
-export IO_CONSTRAINTS =
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(flow_dir)/fixed_pins_place.tcl
-
 # SRAM clock branch
 # At 1,000 ps the upper end of the slow-corner window is set by setup into the SRAMs, about
 # 50 ps on the released layout under the updated kit, so the slow lead aims lower. The fast
