@@ -16,6 +16,10 @@ GROUPS = [
     ("into_srams", "into the SRAMs"),
     ("out_of_srams", "out of the SRAMs"),
 ]
+RESET_GROUPS = [
+    ("core_reset", "core reset synchronizer to any load"),
+    ("fill_gate_enable", "core reset synchronizer to the fill stage 2 clock gate enable"),
+]
 SRAM_FIELDS = ["address_setup", "data_setup", "input_hold", "read_setup", "read_hold"]
 
 POINT = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+([\^v])\s+(\S+)\s+\(([^)]*)\)\s*$")
@@ -303,6 +307,11 @@ def main():
                 raise ExcerptError(f"{arguments.setup_corner}: no setup excerpt for {key}")
         if ("min", "all_paths") not in hold_session["groups"]:
             raise ExcerptError(f"{arguments.hold_corner}: no hold excerpt")
+        for key, _title in RESET_GROUPS:
+            if ("max", key) not in setup_session["groups"]:
+                raise ExcerptError(f"{arguments.setup_corner}: no setup excerpt for {key}")
+            if ("min", key) not in hold_session["groups"]:
+                raise ExcerptError(f"{arguments.hold_corner}: no hold excerpt for {key}")
         for corner in arguments.sram_corners:
             if not sessions[corner]["srams"]:
                 raise ExcerptError(f"{corner}: no SRAM pin slacks")
@@ -336,6 +345,14 @@ def main():
     if others:
         out.append(f"  other path groups: {others}")
     out.append("")
+    heading = f"Core reset paths, setup at {arguments.setup_corner} and hold at {arguments.hold_corner}"
+    out += [heading, "-" * len(heading), ""]
+    for key, name in RESET_GROUPS:
+        for side, session, check in (("max", setup_session, "setup"), ("min", hold_session, "hold")):
+            paths = sorted(session["groups"][(side, key)], key=lambda path: path["slack"])
+            out.append(f"{name}, {check}")
+            out += describe(paths[0], arguments.stages)
+        out.append("")
     heading = "Global route congestion"
     out += [heading, "-" * len(heading), ""]
     out += ["  " + line for line in table]

@@ -52,6 +52,20 @@ if {$::env(EXCERPT_HOLD)} {
   excerpt min all_paths
 }
 
+# Core reset, from the synchronizer's plain second stage to its loads and the fill gate
+set core_reset [get_cells u_core_reset.second_stage*]
+if {[llength $core_reset] != 1} {
+  error "[llength $core_reset] cells match u_core_reset.second_stage*, expected one"
+}
+if {$::env(EXCERPT_SETUP)} {
+  excerpt max core_reset -from $core_reset
+  excerpt max fill_gate_enable -from $core_reset -to [get_pins u_fill_stage.second_gate.gate/ENA]
+}
+if {$::env(EXCERPT_HOLD)} {
+  excerpt min core_reset -from $core_reset
+  excerpt min fill_gate_enable -from $core_reset -to [get_pins u_fill_stage.second_gate.gate/ENA]
+}
+
 # SRAM pin slacks and clock lead
 # Only paths between the SRAMs and registers count. On a path from an SRAM back into an SRAM
 # (the tag read-modify-write) the lead moves launch and capture alike. A -from filter of every
