@@ -36,3 +36,8 @@ eco-6,2026-12-21,e4798aa,release 1.1: make signoff --release from a clean clone 
 grade-5,2026-12-21,e4798aa,release 1.1: make signoff --release from a clean clone (speed grade; SIGNOFF PASS; record 16 of 16),5.7,0,7.9,2,0,12759,82707
 drc-grade-1,2026-12-21,58c6e69,drc check alone at seed 1 on grade-5's layout (PASS; stock rules only),not measured,not measured,not measured,not measured,0,12759,82707
 drc-grade-2,2026-12-21,58c6e69,drc check alone at seed 2 on grade-5's layout (PASS; stock rules only),not measured,not measured,not measured,not measured,0,12759,82707
+route-19,2026-12-22,83e38a0,"repaired RTL, first layout, with the die sized from the new netlist (55,325 um2, every pin moved; superseded by the released outline); 19 sign-off checks alone, all PASS",142.4,0,8.9,4,0,12358,84750
+grade-6,2026-12-22,83e38a0,"repaired RTL, speed grade in the released outline; the same 19 sign-off checks alone, all PASS",48.9,0,7.4,1,0,12755,82382
+route-20,2026-12-22,26d92c0,"frozen build of the repaired RTL in the released outline; sign-off size, placement, bench, slack, power, routing, sdc, exceptions and constrained with --record, all PASS, figures written to runs/signoff.csv",150.4,0,7.2,2,0,12257,83551
+eco-7,2026-12-22,26d92c0,"ECO of route-20 under the late kit update; the same checks with --record, all PASS",135.4,0,11.7,not measured,0,12744,85457
+grade-7,2026-12-22,26d92c0,"grade-6's layout; the same checks with --record, all PASS",48.9,0,7.4,1,0,12755,82382
