@@ -487,7 +487,7 @@ was then turned into a check, a flow run or a change to the documents.
        was expected), passes after the fix at -3, -2 and 1 to 5 cycles
        apart, with and without an earlier hit, and with a flush of the hit's
        thread in and before the build's compare; the reference model's unit
-       tests of the same cases; sign-off bench of RUN_ALL
+       tests of the same cases; sign-off bench of route-21, eco-8 and grade-8 (release 1.2)
    * - 38
      - After CONTROL writes that leave the request and acknowledge toggles
        at one, a core reset made the core load the last payload (0x7D,
@@ -508,7 +508,7 @@ was then turned into a check, a flow run or a change to the documents.
        picked), passes after the fix (miss reported 6 cycles after it was
        presented); ``+test=reset_core`` now also checks that the counter
        read in flight at the core reset ends in ERROR or in OKAY with a
-       count from before the reset; sign-off bench of RUN_ALL
+       count from before the reset; sign-off bench of route-21, eco-8 and grade-8 (release 1.2)
    * - 39
      - The core reset synchronizer's output fell as soon as ``rst_n`` fell,
        at any point of the cycle. It is part of the fill stage 2 clock
@@ -525,8 +525,8 @@ was then turned into a check, a flow run or a change to the documents.
        chain that clears at once keeps ``lkp_ready`` and ``bld_ready`` low
        from the moment ``rst_n`` falls. The logic enters reset at the
        second edge after the input falls (interface specification, Resets).
-     - the sign-off slack check of RUN_ALL times the paths from
+     - the sign-off slack check of route-21, eco-8 and grade-8 (release 1.2) times the paths from
        ``u_core_reset.second_stage`` to every load, the fill gate's enable
-       included, at every corner (excerpts in RUN_RECORD); a zero-delay run
+       included, at every corner (excerpts in ``runs/release-1.2.rst``); a zero-delay run
        can't show the split, and ``+test=reset_core`` checks the new edge
 

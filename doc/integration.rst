@@ -10,7 +10,7 @@ in the Razgrad-UOC interface specification, and this document repeats only
 what the top level acts on.
 
 Two builds are handed over. The frozen build is the signed-off layout of the
-frozen RTL in the installed kit. The ECO build is the same layout after the
+RTL in the installed kit. The ECO build is the same layout after the
 late kit update, taken by an ECO that changes cells and their local wiring
 only. Chip integration takes the ECO build, because the updated kit is the
 one that the chip signs off in. Both builds have the same outline, pins,
@@ -33,19 +33,15 @@ layout of its own under the updated kit, with the released block's outline,
 pins, macro places and grid, so the core's floorplan takes either grade. Its
 abstract is compared with the frozen build's after every build
 (``make grade-outline``). Its Liberty models and SDC carry the 1,000 ps
-period, and the top level must use the grade's views with it. Run grade-3
-gave SIGNOFF PASS (``runs/grade-3.rst``), and run grade-5, in release 1.1,
-gave it again under the release bars with the same figures.
+period, and the top level must use the grade's views with it. Run grade-8,
+in release 1.2, gave SIGNOFF PASS under the release bars
+(``runs/release-1.2.rst``).
 
 The README gives each build's sign-off result and the run that made it.
 Release 1.0 (commit a34c0e7, runs route-15 and eco-5) built
 both layouts again from a clean clone: the frozen DEF is route-12's and the
-ECO DEF eco-3's, byte for byte, and the abstracts are the ones committed in
-``views/``, so the figures below, read on route-12 and eco-3, are those of
-the release. The Liberty models in ``views/`` were written again after the
-release from its databases (design review row 29), and differ from the
-release's own. The sha256 of every hand-off file of the release is in its record
-(``runs/release-1.0.rst``, section Views).
+ECO DEF eco-3's, byte for byte. The sha256 of every hand-off file of the
+release is in its record (``runs/release-1.0.rst``, section Views).
 
 Release 1.1 (commit e4798aa, runs route-18, eco-6 and grade-5) built all
 three layouts again from a clean clone. The frozen and ECO DEFs are release
@@ -54,12 +50,22 @@ the one committed in ``views/``, the rewritten models included, so the
 committed views are release 1.1's. The sha256 of its hand-off files is in its
 record (``runs/release-1.1.rst``, section Views).
 
+Release 1.2 (commit 4975f9f, runs route-21, eco-8 and grade-8) carries the RTL
+repairs of design review rows 37 to 39, and all three layouts are new. They
+keep release 1.1's outline, pins, macro places and grid, and their abstracts
+equal release 1.1's byte for byte, so a top level floorplanned on release 1.1
+takes them unchanged. The Liberty models are new, and the committed views are
+release 1.2's. The figures below are read on release 1.2's builds unless a
+paragraph names another run. The sha256 of its hand-off files is in its record
+(``runs/release-1.2.rst``, section Views).
+
 Pins and floorplan
 ==================
 
 The block is a 2:1 rectangle of 333.18 by 166.59 um, with the long edges
-north and south. The outline follows from 53% utilization of the frozen
-netlist at ``QUEUE_DEPTH`` 12 and is given in the LEF. Pins on the west and
+north and south. The outline was set at 53% utilization of the netlist of
+the RTL freeze at ``QUEUE_DEPTH`` 12, every build since keeps it, and it is
+given in the LEF. Pins on the west and
 east edges are on M4 and M6, and pins on the north and south edges on M5 and
 M7. Signal routing inside the block uses M2 to M7, and M8 and M9 carry power
 only.
@@ -95,17 +101,17 @@ needs no exception between ``clk`` and ``hclk`` for this block.
 
 The block's clock insertion delay, from the clock port to the register clock
 pins, late arrival with the 5% derate, is as follows on the frozen build
-(route-12, project clock arrival check on the sign-off parasitics).
+(route-21, project clock arrival check on the sign-off parasitics).
 
 ==========  ========  ========================  ====================
 Clock       Corner    Registers, min to max     Registers, mean
 ==========  ========  ========================  ====================
-``clk``     SS        331.6 to 367.9 ps         347.2 ps
-``clk``     TT        246.8 to 276.9 ps         259.2 ps
-``clk``     FF        199.1 to 225.1 ps         209.8 ps
-``hclk``    SS        64.4 to 66.0 ps           65.5 ps
-``hclk``    TT        47.1 to 48.6 ps           48.1 ps
-``hclk``    FF        37.6 to 39.0 ps           38.5 ps
+``clk``     SS        296.2 to 332.1 ps         313.1 ps
+``clk``     TT        218.0 to 247.7 ps         232.4 ps
+``clk``     FF        173.5 to 200.9 ps         187.0 ps
+``hclk``    SS        64.0 to 65.1 ps           64.6 ps
+``hclk``    TT        46.5 to 47.5 ps           47.1 ps
+``hclk``    FF        36.8 to 37.9 ps           37.4 ps
 ==========  ========  ========================  ====================
 
 The top level balances its ``clk`` tree to the mean, which the Liberty
@@ -172,7 +178,7 @@ every clock gate is forced on, and the reset synchronizers hold the internal
 resets inactive. Their second flops are on the chains, the flops that clear
 asynchronously are not. ``scan_en`` must be 0 in functional mode. The
 chain lengths on the frozen build (the project's scan shift check on
-RUN_FROZEN) are:
+route-21) are:
 
 =============================  ========  ===========  ======================
 Chains                         Clock     Flops        Polarity at scan_out
@@ -290,9 +296,9 @@ The read-back holds each view to sign-off:
   flat timing of the sign-off netlist with the sign-off parasitics of the
   same corner, with sign-off's driver, load and derates, within 2% of the
   build's period: 23.52 ps for the released builds and 20 ps for the grade.
-  On the release 1.0 databases the frozen models stay within 6.6 ps and the
-  ECO's within 7.3 ps (setup of ``fill_in_data[287]`` at SS), and the
-  grade's within 3.3 ps (run grade-3).
+  In release 1.2 the frozen models stay within 6.6 ps, the ECO's within
+  7.0 ps and the grade's within 6.8 ps, each at an input's setup at SS or
+  TT.
 * The netlist with its SPEF and SDC: every loaded net has parasitics, every
   constraint matches, and the worst setup at SS and the worst hold at FF lie
   within 10 ps and 5 ps of sign-off's.
@@ -311,13 +317,13 @@ Timing model caveats
   extracts its parasitics, and the models are written from them. The
   router's own extraction, used before, carried about 9% more wire
   capacitance per net (median over 87,602 nets of the frozen build), and
-  with it the grade's netlist read -0.52 ps of setup at SS where sign-off
-  reads +5.66 ps. With the present SPEF it reads +3.17 ps (run grade-3).
+  with it grade-3's netlist read -0.52 ps of setup at SS where sign-off read
+  +5.66 ps. With the present SPEF grade-8's reads setup within 0.02 ps of
+  sign-off and hold at FF 2.19 ps under it.
 * The models are timed input by input, as sign-off times. The first release
   1.0 models had timed inputs that carry one signal as switching together,
   which put the hold at ``bld_uops[23]`` 22.3 ps above flat timing at SS.
-  The committed models of both released builds have been written again since
-  (design review row 29), and the abstracts are unchanged.
+  The models have been timed input by input since (design review row 29).
 * The macros' timing comes from the kit's fakeram models, which have one
   typical characterization. Every figure that rests on them, the block's port
   timing included, is an estimate.
@@ -332,54 +338,48 @@ all of them in the rule classes below. The sign-off command accepts them
 because they are the rules that stock ASAP7 blocks break too. Its ASAP7 deck
 lists them as stock, counts their markers as ``drc_stock_markers`` without
 judging them, and fails the block on a marker of any other rule. In the
-windows checked (below), no build has a marker of another rule. The frozen and
-ECO columns are release 1.0's (runs route-15 and eco-5) and the grade's is run
-grade-3, each at the command's own draw of 116 windows.
+windows checked (below), no build has a marker of another rule. The columns
+are release 1.2's (runs route-21, eco-8 and grade-8), each at the command's own
+draw of 116 windows.
 
 ==============  ======  ======  ======  ============
 Rule            Frozen  ECO     Grade   Group
 ==============  ======  ======  ======  ============
-GATE.S.1        0       22      0       cells
-LIG.LISD.S.7    324     324     292     cells
-LIG.S.4-5       5,009   4,986   5,061   cells
-LIG.SDT.S.8     0       0       2       cells
-M1.S.2          5,004   4,980   5,107   cells
-V0.S.1          113     113     118     cells
-V1.S.4          0       0       4       cells
-M4.S.3          88      74      101     wires
-M4.S.4          48      42      57      wires
-M4.S.5          2,072   2,140   1,739   wires
-M5.S.5          587     646     482     wires
-V2.M3.AUX.2     13,714  13,570  13,624  supply vias
-V4.M5.AUX.2     29,434  29,302  29,356  supply vias
-V5.M6.AUX.2     15,467  16,265  14,366  supply vias
-V7.M8.AUX.2     2,926   2,898   3,003   supply vias
-total           74,786  75,362  73,312
+GATE.S.1        0       0       11      cells
+LIG.LISD.S.7    280     280     288     cells
+LIG.S.4-5       5,377   5,377   5,114   cells
+M1.S.2          5,368   5,368   5,133   cells
+V0.S.1          103     103     110     cells
+M4.S.3          103     104     75      wires
+M4.S.4          61      54      43      wires
+M4.S.5          1,900   2,114   1,576   wires
+M5.S.5          504     540     344     wires
+V2.M3.AUX.2     13,890  13,890  13,535  supply vias
+V4.M5.AUX.2     29,576  29,576  29,161  supply vias
+V5.M6.AUX.2     14,524  15,470  12,627  supply vias
+V7.M8.AUX.2     2,849   2,849   2,870   supply vias
+total           74,535  75,725  70,887
 ==============  ======  ======  ======  ============
 
 The groups are those of the command's stock list. Cells covers the kit's
 standard cells, their abutment and the vias onto their pins, wires the wire
 rules that the technology LEF does not give the router, and supply vias the
-via arrays of the supply grid under wide straps. The ECO build's 22
-GATE.S.1 markers make its thirteenth class. The grade's draw, on its own
-layout, has LIG.SDT.S.8 and V1.S.4 instead, 14 classes.
+via arrays of the supply grid under wide straps. The grade's 11 GATE.S.1
+markers make its thirteenth class. Release 1.1's draws also held GATE.S.1 in
+the ECO build and LIG.SDT.S.8 and V1.S.4 in the grade, all in the cells
+group.
 
 The deck does not run on the whole die. It cuts the die into 578 windows of
 about 10 um (34 columns by 17 rows, 9.80 um square) and checks a sample of
-them, 116 in each build of release 1.0 (runs route-15 and eco-5), drawn by a
-seed that favours windows with more signal wiring. The counts above are those
-of the release's own draw, and every one of the 116 windows held markers. A
+them, 116 in each build, drawn by a seed that favours windows with more
+signal wiring. The counts above are those of the release's own draw. A
 DRC run of the whole core will show markers in these classes across the
 whole block, more than the counts above, which cover a fifth of it.
 
-Two further draws on both released layouts (seeds 1 and 2, record
-``runs/drc-seeds.rst``) brought the windows checked to 246 distinct ones of
-each build, 43% of the die, and again found stock markers only: 155,219
-distinct markers in the frozen build and 156,697 in the ECO build over the
-three draws. They add LIG.SDT.S.8 and V1.S.4 (at most 8 markers each), and
-GATE.S.1 in the frozen build, all in the cells group of the same list. The
-other 332 windows, most of those over the macros, have not been checked by
-any run.
+On the layouts of releases 1.0 and 1.1, two further draws (seeds 1 and 2,
+record ``runs/drc-seeds.rst``) brought the windows checked to 246 distinct
+ones of each build, 43% of the die, and again found stock markers only. No
+further draw has been run on release 1.2's layouts.
 
 What the ECO build changed
 ==========================
@@ -388,9 +388,9 @@ The late kit update bans the minimum-drive inverters and buffers of all three
 Vt flavours (``INVx1``, ``BUFx2``, ``CKINVDCx5p33`` and the weaker
 fractional and hold-buffer cells) and every SLVT sequential cell, 69 cells in
 all, and raises the capacitance of M1 to M7 by 10% in the extraction rules
-and the layer RC. The ECO on the frozen database swapped 21,210 banned
-instances for the smallest allowed cell of their family and flavour and added
-1,868 hold buffers, 23,078 changed instances in all. Each is listed in the
+and the layer RC. The ECO on release 1.2's frozen database swapped 21,014
+banned instances for the smallest allowed cell of their family and flavour
+and added 1,906 hold buffers, 22,920 changed instances in all. Each is listed in the
 changed-instance report (``build/eco/final/eco_changes.tsv``) with its old
 and new master and the reason, and the project's check holds that report to
 the two layouts. No banned cell is left.

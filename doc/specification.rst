@@ -889,6 +889,14 @@ are derived again from that layout's slacks before its leads are judged. The
 same derivation on route-11's depth-16 layout gave -31.1 to 149.5 at SS, -4.9
 to 161.6 at TT and 11.6 to 166.7 at FF.
 
+Release 1.2's layouts were derived again the same way (``runs/release-1.2.rst``).
+Route-21 gives -31.3 to 154.7 at SS, -5.3 to 161.1 at TT and 11.6 to 165.4 at
+FF, and its leads (42.3 to 48.3, 29.6 to 35.4 and 22.3 to 29.0) keep 10.7 ps at
+least. Eco-8 gives -35.6 to 152.9, -7.8 to 159.8 and 10.5 to 164.2, and its
+leads keep 12.6 ps. The clock arrival check still holds every build to the
+windows in the table above. They lie inside these except at the lower end at
+SS, which is 6.0 ps below route-21's and far from any lead.
+
 ECO readiness
 =============
 
@@ -1210,6 +1218,13 @@ The thinnest margin is 5.6 ps at FF on the bank 0 tag macro, more than the
 2.2 ps by which the router's extraction and sign-off differ. The windows rest
 on the typical-only SRAM model and are estimates at SS and FF.
 
+On grade-8's layout, in release 1.2, the same derivation gives -32.9 to 117.8
+at SS, -9.1 to 152.7 at TT and 8.6 to 155.2 at FF, and its leads (22.9 to 37.0,
+17.4 to 25.8 and 14.4 to 21.0) keep 5.9 ps at FF on the bank 0 data macro. The
+clock arrival check holds the grade to the table above, whose lower end at FF
+the leads clear by only 1.3 ps, and whose upper ends at SS and FF lie 21.2 and
+8.1 ps above this layout's.
+
 Results
 -------
 
@@ -1218,7 +1233,11 @@ Run grade-3, a whole run of the grade's sign-off configuration at commit
 grade's own checks 9 of 9 (record ``runs/grade-3.rst``). Run grade-5, the
 grade's part of release 1.1, gave SIGNOFF PASS under the release bars with 31
 checks passed, and each of its recorded figures equals grade-3's (the sign-off
-command's record check, 16 of 16).
+command's record check, 16 of 16). The table and the channel figures below are
+grade-3's. Run grade-8, the grade's part of release 1.2, is a new layout of the
+repaired RTL in the same outline. It gave SIGNOFF PASS under the release bars
+with setup +48.9 ps at SS, hold +7.4 ps at FF, 0.52% of static drop, 76.9 mW,
+82,382 placed cells and 2.57% SLVT (``runs/release-1.2.rst``).
 
 ==============================  =========================  ======================
 Figure                          grade-3                    Limit
@@ -1261,6 +1280,24 @@ and +5.7 ps at SS, hold +7.8, +12.9 and +7.9 ps at FF, static drop 0.57%,
 0.58% and 0.62%, 64.5, 65.4 and 77.2 mW. The committed abstracts and Liberty
 models equal the ones that this run built. The record, with the report
 excerpts and the weaknesses that no check fails, is ``runs/release-1.1.rst``.
+
+Release 1.2
+===========
+
+Release 1.2 is commit 4975f9f, tagged ``v1.2``, the first release of the
+repaired RTL (design review rows 37 to 39). ``make signoff`` with the sign-off
+command's release bars, from a clean clone of that commit with an empty
+``HOME`` and an empty build folder, gave SIGNOFF PASS for the frozen build (run
+route-21, 31 checks passed), the ECO build (run eco-8, 32 passed) and the speed
+grade (run grade-8, 31 passed), with an empty pending list and every project
+check passing, and wrote and read back every build's views in the same call.
+All three layouts are new and keep release 1.1's outline and pins: setup
++150.4, +135.4 and +48.9 ps at SS, hold +7.2, +11.7 and +7.4 ps at FF, static
+drop 0.44%, 0.44% and 0.52%, 64.6, 65.4 and 76.9 mW. The committed abstracts
+and Liberty models equal the ones that this run built, and the abstracts are
+release 1.1's byte for byte. The record, with the report excerpts, the core
+reset paths that cover row 39 and the weaknesses that no check fails, is
+``runs/release-1.2.rst``.
 
 References
 ==========

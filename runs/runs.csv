@@ -41,3 +41,6 @@ grade-6,2026-12-22,83e38a0,"repaired RTL, speed grade in the released outline; t
 route-20,2026-12-22,26d92c0,"frozen build of the repaired RTL in the released outline; sign-off size, placement, bench, slack, power, routing, sdc, exceptions and constrained with --record, all PASS, figures written to runs/signoff.csv",150.4,0,7.2,2,0,12257,83551
 eco-7,2026-12-22,26d92c0,"ECO of route-20 under the late kit update; the same checks with --record, all PASS",135.4,0,11.7,not measured,0,12744,85457
 grade-7,2026-12-22,26d92c0,"grade-6's layout; the same checks with --record, all PASS",48.9,0,7.4,1,0,12755,82382
+route-21,2026-12-22,4975f9f,release 1.2: make signoff --release from a clean clone (frozen build of the repaired RTL; SIGNOFF PASS; record 16 of 16),150.4,0,7.2,2,0,12257,83551
+eco-8,2026-12-22,4975f9f,release 1.2: make signoff --release from a clean clone (ECO build; SIGNOFF PASS; record 16 of 16),135.4,0,11.7,not measured,0,12744,85457
+grade-8,2026-12-22,4975f9f,release 1.2: make signoff --release from a clean clone (speed grade; SIGNOFF PASS; record 16 of 16),48.9,0,7.4,1,0,12755,82382

@@ -11,20 +11,22 @@ speed grade of the same RTL runs at 1,000 MHz in the same outline and pins.
 
 ![Placement of the frozen build, cells coloured by unit](doc/images/razgrad_uoc_placement.png)
 
-The picture is the placement of release 1.0's frozen build (run route-15, placed DEF before the
+The picture is the placement of release 1.2's frozen build (run route-21, placed DEF before the
 clock tree), drawn by `make placement-picture`. D0 to D3 are the data macros and T0 to T3 the tag
-macros, and routing is left out. The routed pictures are kept with the runs, for release 1.0
-`runs/route-12.png` (the same routed DEF) and `runs/eco-5.png`.
+macros, and routing is left out. The routed pictures are kept with the runs, for release 1.2
+`runs/route-21.png`, `runs/eco-8.png` and `runs/grade-8.png`.
 
-**Status: release 1.1 at commit e4798aa (see Releases).** Release 1.1: `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of commit e4798aa, with an empty `HOME` and an empty
+**Status: release 1.2 at commit 4975f9f (see Releases).** Release 1.2 carries the RTL repairs of
+design review rows 37 to 39: a hit's replacement use now lands in compare order with a build's,
+the core runs on CONTROL's defaults after a core reset until the fabric side sends its copy again,
+and the core reset reaches every register and clock gate enable at a clock edge. `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of commit 4975f9f, with an empty `HOME` and an empty
 build folder, gave SIGNOFF PASS at all three levels under the release bars, with every project
-check passing, and `make handoff eco-handoff grade-handoff` on the same clone wrote and read back
-every build's views (runs route-18, eco-6 and grade-5, record `runs/release-1.1.rst`). The frozen
-and ECO builds are release 1.0's layouts again, byte for byte, and the speed grade
-`razgrad_uoc_1000` runs the same RTL at 1,000 MHz in the released outline and pins. The RTL is the
-one frozen at commit 4402a6a with `QUEUE_DEPTH` 12.
-`signoff/pending` is empty. The weaknesses that no check fails are listed under Closed and open.
+check passing, and the same call wrote and read back every build's views (runs route-21, eco-8
+and grade-8, record `runs/release-1.2.rst`). All three builds are new layouts of the repaired RTL
+in the released outline with the released pins, and their abstracts equal release 1.1's byte for
+byte. `signoff/pending` is empty. The weaknesses that no check fails are listed under Closed and
+open.
 
 ## Releases
 
@@ -32,53 +34,52 @@ one frozen at commit 4402a6a with `QUEUE_DEPTH` 12.
 |---|---|---|
 | 1.0 | a34c0e7 | `runs/release-1.0.rst` |
 | 1.1 | e4798aa | `runs/release-1.1.rst` |
+| 1.2 | 4975f9f | `runs/release-1.2.rst` |
 
-The tags `v1.0` and `v1.1` name those commits, but a fresh clone of main does not bring a tag
+The tags `v1.0`, `v1.1` and `v1.2` name those commits, but a fresh clone of main does not bring a tag
 with it, so a release is found through this table.
 
 ## Targets and results
 
-Three builds are handed over. The frozen build is the layout of the frozen RTL in the installed
+Three builds are handed over. The frozen build is the layout of the repaired RTL in the installed
 kit, and the ECO build is that layout after the late kit update, taken by ECO. The speed grade
-is a layout of its own of the same RTL at 1,000 MHz under the updated kit, in the released
-outline with the released pins. The figures come from release 1.1 (`runs/release-1.1.rst`, one
-`make signoff --release` of all three levels at commit e4798aa): run route-18 for the frozen
-build, eco-6 for the ECO build and grade-5 for the grade, unless a row names another run. Every
-recorded figure of the three equals its baseline in `runs/signoff.csv` (route-13, eco-3 and
-grade-3; the sign-off command's record check, 16 of 16 at each level), and the frozen and ECO
-builds are release 1.0's layouts (route-15 and eco-5) byte for byte. Runs are listed in `runs/runs.csv`.
+is a layout of its own of the same RTL at 1,000 MHz under the updated kit. All three keep the
+released outline and pins. The figures come from release 1.2 (`runs/release-1.2.rst`, one
+`make signoff --release` of all three levels at commit 4975f9f): run route-21 for the frozen
+build, eco-8 for the ECO build and grade-8 for the grade, unless a row names another run. Every
+recorded figure of the three is within 2% of `runs/signoff.csv` (route-20, eco-7 and grade-7,
+the same layouts; the sign-off command's record check, 16 of 16 at each level). Runs are listed
+in `runs/runs.csv`.
 
 | Target | Required | Frozen build | ECO build | Speed grade 1000 | Run |
 |---|---|---|---|---|---|
-| Core clock `clk`, SS 0.63 V 100 C, 5% OCV | 850 MHz (1.176 ns); the grade 1,000 MHz (1.000 ns) | +137.7 ps worst | +137.2 ps worst | +5.7 ps worst | route-18, eco-6, grade-5, sign-off slack |
-| Hold, every corner | no negative slack | +7.8 ps (FF) | +12.9 ps (FF) | +7.9 ps (FF) | route-18, eco-6, grade-5, sign-off slack |
-| Fabric clock `hclk` | 400 MHz, asynchronous | met, both modes | met, both modes | met, both modes | route-18, eco-6, grade-5, sign-off slack |
-| Scan shift | 100 MHz, 32 chains | slack met in mode `shift`, 32 chains shift | the same | the same | route-18, eco-6, grade-5, `make scan-shift`, `make grade-checks` |
-| Port budgets and skew at port registers | as the interface specification, in ps for every grade | met, port skew 13.6 ps | met, 14.4 ps | met, 13.2 ps | route-18, eco-6, grade-5, sign-off sdc and clocks |
-| Throughput, four-thread hit workload | at least 5 micro-ops per cycle | 5.45 | 5.45 (same RTL) | 5.45 | route-18, grade-5, sign-off bench (`+test=workload`) |
-| Lookup to queue write | at most 7 cycles | 7, also after a flush or resume | same RTL | same RTL | route-18, `+test=latency,redirect_rank` |
-| SRAM clock lead | inside the window of each corner (specification, SRAM clock lead window; the grade's in section Speed grade 1000) | 42.9 to 51.1 ps SS, 29.2 to 39.3 TT, 21.4 to 33.5 FF; 8.6 ps margin at least | 42.6 to 51.6, 28.7 to 40.1, 20.9 to 34.0; 8.1 ps | 28.3 to 34.4, 22.0 to 28.8, 18.7 to 26.1; 5.6 ps | route-18, eco-6, grade-5, `make clock-arrivals` |
-| Outline | 2:1, long edges north and south, 53% of the frozen netlist, at most 55,505.0 um2 | 333.18 x 166.59 um, 55,504 um2 | kept | the released outline and pins, compared with the released abstract | route-18, grade-5, `make layout-check`, `make grade-outline`, sign-off goals |
-| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 | M2 to M7 | route-18, eco-6, grade-5, sign-off routing |
-| SLVT share | at most 35% of cells | 2.35% | 2.30% | 3.56% | route-18, eco-6, grade-5, `make vt-share` |
-| Static IR drop | at most 1% per rail inside the block (the block's share of 3%), at each grade's own macro power | 0.57% | 0.58% | 0.62% | route-18, eco-6, grade-5, sign-off ir |
-| Power, workload run | reported | 64.5 mW | 65.4 mW | 77.2 mW | route-18, eco-6, grade-5, sign-off power |
-| Cells | about 50,000 (ceiling 100,000) | 67,030 from synthesis, 84,438 placed | 86,305 placed | 65,773 from synthesis, 82,707 placed | route-18, eco-6, grade-5, sign-off size and placement |
-| Coverage and mutants | 90% of lines and branches, 85% and 70% of mutants | 100% lines and branches, mutants 30 of 30, control 20 of 20 | same RTL | 100%, 100%, 100% | route-18, grade-5, sign-off coverage and mutants |
-| DRC and LVS | no class beyond a stock block's | 74,786 markers in 12 stock rules, none beyond, LVS clean | 75,362 in 13 stock rules, none beyond, LVS clean | 73,312 in 14 stock rules, none beyond, LVS clean | route-18, eco-6, grade-5, sign-off drc and lvs |
-| Banned cells of the late kit update | none left | 21,210 placed | 0 (23,078 changed instances listed) | none, synthesized without them | eco-6, grade-5, `make eco-check`, `make grade-checks` |
-| Hand-off views | read back against sign-off, models within 2% of the period | models 6.6 ps of 23.52, netlist 0.15 ps | models 7.3 ps of 23.52, netlist 0.32 ps | models 3.3 ps of 20, netlist 2.5 ps | route-18, eco-6, grade-5, `make handoff`, `make eco-handoff`, `make grade-handoff` |
+| Core clock `clk`, SS 0.63 V 100 C, 5% OCV | 850 MHz (1.176 ns); the grade 1,000 MHz (1.000 ns) | +150.4 ps worst | +135.4 ps worst | +48.9 ps worst | route-21, eco-8, grade-8, sign-off slack |
+| Hold, every corner | no negative slack | +7.2 ps (FF) | +11.7 ps (FF) | +7.4 ps (FF) | route-21, eco-8, grade-8, sign-off slack |
+| Fabric clock `hclk` | 400 MHz, asynchronous | met, both modes | met, both modes | met, both modes | route-21, eco-8, grade-8, sign-off slack |
+| Scan shift | 100 MHz, 32 chains | slack met in mode `shift`, 32 chains shift | the same | the same | route-21, eco-8, grade-8, `make scan-shift`, `make grade-checks` |
+| Port budgets and skew at port registers | as the interface specification, in ps for every grade | met, port skew 13.9 ps | met, 14.2 ps | met, 21.9 ps | route-21, eco-8, grade-8, sign-off sdc and clocks |
+| Throughput, four-thread hit workload | at least 5 micro-ops per cycle | 5.45 | 5.45 (same RTL) | 5.45 | route-21, grade-8, sign-off bench (`+test=workload`) |
+| Lookup to queue write | at most 7 cycles | 7, also after a flush or resume | same RTL | same RTL | route-21, `+test=latency,redirect_rank` |
+| SRAM clock lead | inside the window of each corner (specification, SRAM clock lead window; the grade's in section Speed grade 1000) | 42.3 to 48.3 ps SS, 29.6 to 35.4 TT, 22.3 to 29.0 FF; 9.5 ps margin at least | 43.7 to 48.6, 30.8 to 35.9, 23.1 to 29.7; 10.3 ps | 22.9 to 37.0, 17.4 to 25.8, 14.4 to 21.0; 1.3 ps | route-21, eco-8, grade-8, `make clock-arrivals` |
+| Outline | 2:1, long edges north and south, 53% of the frozen netlist, at most 55,505.0 um2 | 333.18 x 166.59 um, 55,504 um2, release 1.1's outline and pins | kept | the released outline and pins, compared with the released abstract | route-21, grade-8, `make layout-check`, `make grade-outline`, sign-off goals |
+| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 | M2 to M7 | route-21, eco-8, grade-8, sign-off routing |
+| SLVT share | at most 35% of cells | 1.49% | 1.46% | 2.57% | route-21, eco-8, grade-8, `make vt-share` |
+| Static IR drop | at most 1% per rail inside the block (the block's share of 3%), at each grade's own macro power | 0.44% | 0.44% | 0.52% | route-21, eco-8, grade-8, sign-off ir |
+| Power, workload run | reported | 64.6 mW | 65.4 mW | 76.9 mW | route-21, eco-8, grade-8, sign-off power |
+| Cells | about 50,000 (ceiling 100,000) | 65,829 from synthesis, 83,551 placed | 85,457 placed | 64,225 from synthesis, 82,382 placed | route-21, eco-8, grade-8, sign-off size and placement |
+| Coverage and mutants | 90% of lines and branches, 85% and 70% of mutants | 100% lines and branches, mutants 30 of 30, control 20 of 20 | same RTL | 100%, 100%, 100% | route-21, grade-8, sign-off coverage and mutants |
+| DRC and LVS | no class beyond a stock block's | 74,535 markers in 12 stock rules, none beyond, LVS clean | 75,725 in 12 stock rules, none beyond, LVS clean | 70,887 in 13 stock rules, none beyond, LVS clean | route-21, eco-8, grade-8, sign-off drc and lvs |
+| Banned cells of the late kit update | none left | 21,014 placed | 0 (22,920 changed instances listed) | none, synthesized without them | eco-8, grade-8, `make eco-check`, `make grade-checks` |
+| Hand-off views | read back against sign-off, models within 2% of the period | models 6.6 ps of 23.52, netlist 0.65 ps | models 7.0 ps of 23.52, netlist 0.74 ps | models 6.8 ps of 20, netlist 2.2 ps | route-21, eco-8, grade-8, views written and read back in `make signoff` |
 
-The released builds' models in `views/` were written again after release 1.0, from its
-databases, with sign-off's way of extracting the parasitics and of timing the inputs (design
-review row 29). Release 1.1 built every view again from a clean clone, and each abstract and
-model equals the committed one, byte for byte (`runs/release-1.1.rst`, section Views).
+Release 1.2 built every view from a clean clone, and each abstract and model equals the one
+committed in `views/`, byte for byte. The abstracts are also release 1.1's.
 
-The sign-off DRC deck checks a sample of the die's 10 um windows, 116 of 578 in release 1.0,
-drawn by a seed, and the DRC counts above are those of that sample. Two further seeds on both
-released layouts widened it to 246 distinct windows of each build (43% of the die), with 155,219
-distinct markers in the frozen build and 156,697 in the ECO build, all in stock rules
-(`runs/drc-seeds.rst`, and the integration notes' section DRC markers for the rules).
+The sign-off DRC deck checks a sample of the die's 10 um windows, 116 of 578 in each run, drawn by
+a seed, and the DRC counts above are those of that sample. On release 1.1's layouts two further
+seeds had widened it to 246 distinct windows of each released build, all stock rules
+(`runs/drc-seeds.rst`); the layouts of release 1.2 were checked at the command's own draw only
+(the integration notes' section DRC markers gives the rules).
 
 ## Queue depth and planned size
 
@@ -98,36 +99,47 @@ specification gives the table by unit (section Planned size).
 
 ## Closed and open
 
-Closed: design review rows 1 to 36 (`doc/design_review.rst`), each with its test or run, the RTL
-freeze at commit 4402a6a, release 1.0 (both builds SIGNOFF PASS under the release bars from a
-clean clone, with every project check), release 1.1 (all three builds SIGNOFF PASS under the
-release bars from a clean clone, with every project check, and every build's views read back),
-and the hand-off views of all three builds, committed in `views/`. Nothing is on the pending
-list. What is still open, none of it failing a check:
+Closed: design review rows 1 to 39 (`doc/design_review.rst`), each with its test or run, the RTL
+freeze at commit 4402a6a and the repairs of rows 37 to 39, releases 1.0 and 1.1, release 1.2 (all
+three builds of the repaired RTL SIGNOFF PASS under the release bars from a clean clone, with
+every project check, and every build's views read back), and the hand-off views of all three
+builds, committed in `views/`. Nothing is on the pending list. What is still open, none of it
+failing a check:
 
-- The speed grade's setup and hold margins are thin: +5.7 ps at SS and +7.9 ps at FF. A top level
-  that times the block flat can read hold a few ps worse than the block alone.
+- The grade's SRAM clock leads keep only 1.3 ps inside its FF window, which was derived on
+  grade-3's layout. On grade-8's own pin slacks they keep 5.9 ps, and hold into an SRAM at FF is
+  +9.4 ps at worst (`runs/release-1.2.rst`, section Figures). Hold at FF is +7.2, +11.7 and +7.4
+  ps on the three builds, and a top level that times the block flat can read hold a few ps worse
+  than the block alone.
+- A build's way choice counts a hit that a kill or the miss unit drops afterwards, as the
+  specification's Builds section states. Of the drop cases only the flush has a directed run; a
+  hit dropped at X for parity or behind an older miss of its thread, and a build in X counting
+  for the next build, are reached by the random and parity runs without a measure of how often.
+- `+test=plru_order` runs at `QUEUE_DEPTH` 12 only, since the bench has no build at 24.
+  `+test=control_after_reset` starts with a fabric reset, because the bench's own power-up leaves
+  both toggles at zero, where that fault does not show.
+- Found by reasoning and not mended, because neither is a replacement use: a parity clear lands
+  three cycles after its compare, so a rebuild of the same way compared one cycle after the parity
+  miss loses its new line (one more miss, no wrong data), and a build's way choice does not see a
+  parity clear or another thread's invalidate that lands at the end of its C cycle. The Python
+  reference model times both differently from the RTL.
+- The reset synchronizer's second flop samples the first one's asynchronous fall, so the reset's
+  settling time is the slack of its paths (+231.8 ps at SS on route-21), not a further flop.
 - The Liberty models' clock-to-output arcs are written without the block's derates, which the
   top level's own derate covers once (integration notes, Timing model caveats).
 - The SRAM clock lead windows are derived from one layout's slacks and rest on the fakeram7
-  model's single typical view, so they are estimates at SS and FF. The thinnest margins are 8.1
-  ps at FF on the ECO build and 5.6 ps at FF on the grade.
+  model's single typical view, so they are estimates at SS and FF.
 - Design review row 18 is checked at the ports only: a zero-delay simulation can't show a mix of
   payload bits, so the fabric run checks that a write in flight reaches the core (lost CYCLES
-  counts, at least 4 against 6 to 10 measured).
+  counts, at least 4).
 - The pipeline Murphi model at the design's sizes never reaches a queue of 12 written micro-ops.
   Only the scaled model does, and neither models the queue pointers.
 - The reading of "minimum drive" in the late kit update (specification, ECO readiness) awaits
   the customer's word: the literal weakest-cell reading would ban only the hold buffers.
 - Parity errors come from a test hook in the macro models (`+sram_fault`), since no port can
   make one.
-- DRC is checked on samples of the die, and 332 of the 578 windows of each released build, most
-  of those over the macros, have been checked by no run (`runs/drc-seeds.rst`). The grade passed at
-  seeds 0, 1 and 2 (116 windows each, stock rules only), but the distinct windows of its draws
-  were not counted.
-- In `make grade-handoff` of release 1.1 the flow merged the grade's GDS once more, since its
-  merge step goes by file dates; the hand-off GDS is that second merge, of the same size
-  (`runs/release-1.1.rst`, section Views).
+- DRC is checked on samples of the die, 116 of the 578 windows in each run of release 1.2. The
+  wider samples of `runs/drc-seeds.rst` were of release 1.1's layouts.
 
 ## Test command
 
