@@ -77,9 +77,10 @@ sign-off runs route-6 and route-8.
      - With full scan the reset synchronizers sat in the chains, and shifting
        a 0 into the second stage reset the domain and cleared the chains.
      - serious
-     - Scanned flops reset synchronously. The synchronizer flops stay out of
-       the chains, and the reset wrapper holds the internal reset inactive
-       while ``scan_en`` is 1.
+     - Scanned flops reset synchronously. The synchronizer flops that clear
+       asynchronously stay out of the chains, and the reset wrapper holds the
+       internal reset inactive while ``scan_en`` is 1, also when the plain
+       second flop of row 39 shifts a 0.
      - scan shift simulation through every chain with both values in every
        position, also with both resets held low: passes on the routed
        netlist

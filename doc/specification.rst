@@ -580,12 +580,15 @@ Modes and scan
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
 and ``scan_en`` is 1. Scan is full. The flow stitches 32 chains by location,
 each in one clock domain. Chains 0 to 30 share the ``clk`` flops, about 500
-each, and chain 31 holds the ``hclk`` flops (64), so a load takes about 5 us at
+each, and chain 31 holds the ``hclk`` flops (65), so a load takes about 5 us at
 100 MHz.
 
 ``scan_en`` forces every clock gate on through its test enable. The reset
-synchronizers' own flops clear asynchronously, have no scan equivalent and
-stay out of the chains. No chain ends on the first stage of a synchronizer.
+synchronizers' first flops and both flops of the core's second chain clear
+asynchronously, have no scan equivalent and stay out of the chains. The
+synchronizers' second flops are plain and sit on the chains, and while
+``scan_en`` is 1 the OR behind them keeps the internal resets inactive
+whatever they shift. No chain ends on the first stage of a synchronizer.
 In the RTL ``scan_out`` is tied low and ``scan_in`` is unused until the flow
 stitches the chains.
 
