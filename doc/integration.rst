@@ -378,8 +378,9 @@ whole block, more than the counts above, which cover a fifth of it.
 
 On the layouts of releases 1.0 and 1.1, two further draws (seeds 1 and 2,
 record ``runs/drc-seeds.rst``) brought the windows checked to 246 distinct
-ones of each build, 43% of the die, and again found stock markers only. No
-further draw has been run on release 1.2's layouts.
+ones of each build, 43% of the die, and again found stock markers only. On
+release 1.2's three layouts the same two seeds found stock markers only too,
+but the windows of those draws were not counted.
 
 What the ECO build changed
 ==========================

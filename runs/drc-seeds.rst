@@ -184,3 +184,31 @@ Each run checked 116 windows. The windows that these two draws picked were not r
 their window files, so the grade's count of distinct windows checked is not given here; the
 die's grid is the released builds', but that the draws picked the same windows as theirs was
 not checked.
+
+Release 1.2's layouts at seeds 1 and 2
+--------------------------------------
+
+After release 1.2 the check ran alone on the layouts of runs route-21, eco-8 and grade-8, in the
+release's clone, at seeds 1 and 2, three runs side by side at 4 threads each::
+
+    signoff run signoff/NAME.toml --only drc --seed S --out build/signoff/drc_NAME_S -j 4
+
+=======  ====  =======  ===========  =============  =================  ========
+Build    Seed  Verdict  Time         Stock markers  Rule classes       Beyond
+                                                                       stock
+=======  ====  =======  ===========  =============  =================  ========
+frozen   0     PASS     (route-21)   74,535         12                 0
+frozen   1     PASS     1,122 s      73,745         14                 0
+frozen   2     PASS     1,194 s      75,729         14                 0
+ECO      0     PASS     (eco-8)      75,725         12                 0
+ECO      1     PASS     1,129 s      74,991         14                 0
+ECO      2     PASS     1,201 s      76,629         14                 0
+grade    0     PASS     (grade-8)    70,887         13                 0
+grade    1     PASS     1,110 s      71,534         12                 0
+grade    2     PASS     1,186 s      73,453         15                 0
+=======  ====  =======  ===========  =============  =================  ========
+
+Each run checked 116 windows and found no marker beyond the stock rules. As for the grade above,
+the windows of these draws were not recovered from their window files, so the distinct windows
+checked over the three seeds are not counted, and the windows that no draw reached are not
+known. A marker of a rule beyond the stock ones can still sit in an unchecked window.

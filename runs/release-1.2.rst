@@ -302,7 +302,8 @@ fails a check:
   is the slack of the reset's paths (+231.8 ps at SS on the frozen build), not a second flop.
 - Carried over: the models' clock-to-output arcs carry no derate; the lead windows rest on the
   fakeram7 model's single typical view; DRC is checked on samples of 116 of the 578 windows in each
-  run here, and the earlier seeds' wider samples were of release 1.1's layouts; design review row
+  run here (seeds 1 and 2 on these layouts passed too, after the release, with their distinct
+  windows not counted, ``runs/drc-seeds.rst``); design review row
   18 is checked at the ports only; the Murphi models have no queue pointers; the reading of
   "minimum drive" awaits the customer; parity errors come from a test hook (``+sram_fault``).
 

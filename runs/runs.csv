@@ -44,3 +44,9 @@ grade-7,2026-12-22,26d92c0,"grade-6's layout; the same checks with --record, all
 route-21,2026-12-22,4975f9f,release 1.2: make signoff --release from a clean clone (frozen build of the repaired RTL; SIGNOFF PASS; record 16 of 16),150.4,0,7.2,2,0,12257,83551
 eco-8,2026-12-22,4975f9f,release 1.2: make signoff --release from a clean clone (ECO build; SIGNOFF PASS; record 16 of 16),135.4,0,11.7,not measured,0,12744,85457
 grade-8,2026-12-22,4975f9f,release 1.2: make signoff --release from a clean clone (speed grade; SIGNOFF PASS; record 16 of 16),48.9,0,7.4,1,0,12755,82382
+drc-21-1,2026-12-22,37946ae,drc check alone at seed 1 on route-21's layout (PASS; stock rules only),not measured,not measured,not measured,not measured,0,12257,83551
+drc-21-2,2026-12-22,37946ae,drc check alone at seed 2 on route-21's layout (PASS; stock rules only),not measured,not measured,not measured,not measured,0,12257,83551
+drc-eco-8-1,2026-12-22,37946ae,drc check alone at seed 1 on eco-8's layout (PASS; stock rules only),not measured,not measured,not measured,not measured,0,12744,85457
+drc-eco-8-2,2026-12-22,37946ae,drc check alone at seed 2 on eco-8's layout (PASS; stock rules only),not measured,not measured,not measured,not measured,0,12744,85457
+drc-grade-8-1,2026-12-22,37946ae,drc check alone at seed 1 on grade-8's layout (PASS; stock rules only),not measured,not measured,not measured,not measured,0,12755,82382
+drc-grade-8-2,2026-12-22,37946ae,drc check alone at seed 2 on grade-8's layout (PASS; stock rules only),not measured,not measured,not measured,not measured,0,12755,82382

@@ -78,8 +78,9 @@ committed in `views/`, byte for byte. The abstracts are also release 1.1's.
 The sign-off DRC deck checks a sample of the die's 10 um windows, 116 of 578 in each run, drawn by
 a seed, and the DRC counts above are those of that sample. On release 1.1's layouts two further
 seeds had widened it to 246 distinct windows of each released build, all stock rules
-(`runs/drc-seeds.rst`); the layouts of release 1.2 were checked at the command's own draw only
-(the integration notes' section DRC markers gives the rules).
+(`runs/drc-seeds.rst`). Release 1.2's three layouts also passed at seeds 1 and 2, stock rules
+only, with 73,453 to 76,629 markers a draw, but their distinct windows were not counted (the
+integration notes' section DRC markers gives the rules).
 
 ## Queue depth and planned size
 
@@ -138,8 +139,9 @@ failing a check:
   the customer's word: the literal weakest-cell reading would ban only the hold buffers.
 - Parity errors come from a test hook in the macro models (`+sram_fault`), since no port can
   make one.
-- DRC is checked on samples of the die, 116 of the 578 windows in each run of release 1.2. The
-  wider samples of `runs/drc-seeds.rst` were of release 1.1's layouts.
+- DRC is checked on samples of the die, 116 of the 578 windows in each run. Release 1.2's
+  layouts passed at seeds 0, 1 and 2, but how many distinct windows those draws covered was not
+  counted, so the unchecked part of the die is not known (`runs/drc-seeds.rst`).
 
 ## Test command
 
